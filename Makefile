@@ -27,8 +27,9 @@ early: early-tile early-unit
 early-tile: $(TILE_BUILD)/7_place.odb
 	$(SIGNOFF) run signoff/atn_tile.toml --early $(TILE_BUILD)/7_place.odb -j 4 --out build/signoff/atn_tile.early
 
-early-unit: $(UNIT_BUILD)/synth.v tile-views
-	$(SIGNOFF) run signoff/atn_unit.toml --early $(UNIT_BUILD)/synth.v -j 4 --out build/signoff/atn_unit.early
+# The unit's early run takes the placed tile's views, so that it needs no routed tile.
+early-unit: $(UNIT_BUILD)/synth.v tile-views-placed
+	$(SIGNOFF) run signoff/atn_unit.toml --early $(UNIT_BUILD)/synth.v -D tile_views=build/atn_tile/views_placed -j 4 --out build/signoff/atn_unit.early
 
 # Everything that CI runs on a landing
 # The flush in CI runs on the placed tile.

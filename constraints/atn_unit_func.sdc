@@ -89,15 +89,18 @@ set_max_delay 1111 -ignore_clock_latency -from $read_data -to [get_clocks clk_re
 set_false_path -hold -from $read_data -to [get_clocks clk_reg]
 
 # test_bist_start is asynchronous and enters through a synchronizer, so its
-# bound replaces a budget. The zero input delay only gives the path a clock.
-set_input_delay {*}$core_clock 0 [get_ports test_bist_start]
+# bound replaces a budget. The zero input delay only gives the path a clock,
+# and it counts from the clock's source, because a delay counted from the
+# registers' arrival would add their clock latency to the bound.
+set_input_delay -clock clk_core 0 [get_ports test_bist_start]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports test_bist_start]
 set_false_path -hold -from [get_ports test_bist_start]
 
 # The resets are asserted asynchronously, so their bound replaces a budget. Each
 # reaches its synchronizer's clear pins, and the core reset also forces
-# key_ready and prob_valid low. The zero input delays only give the paths a clock.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
-set_input_delay {*}$reg_clock 0 [get_ports rst_reg_n]
+# key_ready and prob_valid low. The zero input delays only give the paths a
+# clock, counted from its source as for test_bist_start.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

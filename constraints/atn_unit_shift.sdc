@@ -69,6 +69,6 @@ set_false_path -hold -from $read_data -to [get_clocks clk_reg]
 
 # test_bist_start is asynchronous and enters through a synchronizer, so its
 # bound replaces a budget. The zero input delay only gives the path a clock.
-set_input_delay {*}$core_clock 0 [get_ports test_bist_start]
+set_input_delay -clock clk_core 0 [get_ports test_bist_start]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports test_bist_start]
 set_false_path -hold -from [get_ports test_bist_start]

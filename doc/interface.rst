@@ -150,13 +150,15 @@ Address    Name          Access  Reset         Meaning
 0x25       ID            R       0x41544E01    identification
 0x28       POS_ADDR      RW      0             bits [10:0]: position table entry for POS_LO, POS_HI and POS_READ
 0x29       POS_LO        RW      0             bits [31:0] of the entry to be written
-0x2A       POS_HI        RW      0             write: bits [38:32] of the entry in bits [6:0], and writes the entry; read: bits [38:32] of the entry at POS_ADDR
-0x2B       POS_READ      R       0             bits [31:0] of the entry at POS_ADDR
+0x2A       POS_HI        RW      table         write: bits [38:32] of the entry in bits [6:0], and writes the entry; read: bits [38:32] of the entry at POS_ADDR
+0x2B       POS_READ      R       table         bits [31:0] of the entry at POS_ADDR
 =========  ============  ======  ============  ===================================================
 
-Other addresses read as zero and ignore writes. Fields outside the listed bits
-read as zero. INV_FREQ, BAND_SPLIT, SCORE_SCALE and KEY_COUNT read back the
-value that was written, not the working copy in use.
+POS_HI and POS_READ read the position table, which no reset clears, so
+after reset they return whatever entry 0 holds. Other addresses read as zero
+and ignore writes. Fields outside the listed bits read as zero. INV_FREQ,
+BAND_SPLIT, SCORE_SCALE and KEY_COUNT read back the value that was written,
+not the working copy in use.
 
 A position table entry holds the token's time position in bits [12:0], its
 height position in bits [25:13] and its width position in bits [38:26].

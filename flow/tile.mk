@@ -24,10 +24,11 @@ TILE_groute_INPUTS := flow/tile/groute.tcl flow/tile/corners.tcl flow/common/kit
 TILE_route_INPUTS := flow/tile/route.tcl $(TILE_BUILD)/9_groute.odb
 TILE_finish_INPUTS := flow/tile/finish.tcl flow/tile/corners.tcl flow/common/kit.tcl $(TILE_FUNC_SDC) $(TILE_BUILD)/10_route.odb
 TILE_gds_INPUTS := flow/tile/gds.py $(TILE_BUILD)/final.def
-TILE_views_INPUTS := flow/tile/views.tcl flow/common/kit.tcl $(TILE_FUNC_SDC) $(TILE_BUILD)/7_place.odb
+TILE_views_INPUTS := flow/tile/views.tcl flow/common/kit.tcl $(TILE_FUNC_SDC) $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef
+TILE_views_placed_INPUTS := flow/tile/views.tcl flow/common/kit.tcl $(TILE_FUNC_SDC) $(TILE_BUILD)/7_place.odb
 TILE_ci_INPUTS := flow/tile/ci.tcl flow/common/kit.tcl $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_BUILD)/7_place.odb
 
-.PHONY: tile-synth tile-floorplan tile-pins tile-taps tile-pdn tile-scan tile-place tile-views tile-ci
+.PHONY: tile-synth tile-floorplan tile-pins tile-taps tile-pdn tile-scan tile-place tile-views tile-views-placed tile-ci
 .PHONY: tile-cts tile-groute tile-route tile-final tile-gds
 .PHONY: tile-floorplan-check floorplan-check FORCE
 FORCE:
@@ -44,6 +45,7 @@ tile-groute: $(TILE_BUILD)/9_groute.odb
 tile-route: $(TILE_BUILD)/10_route.odb
 tile-final: $(TILE_BUILD)/final.odb
 tile-gds: $(TILE_BUILD)/final.gds
+tile-views-placed: $(TILE_BUILD)/views_placed/atn_tile.lef $(TILE_BUILD)/views_placed/atn_tile_slow.lib $(TILE_BUILD)/views_placed/atn_tile_typical.lib $(TILE_BUILD)/views_placed/atn_tile_fast.lib
 tile-views: $(TILE_BUILD)/views/atn_tile.lef $(TILE_BUILD)/views/atn_tile_slow.lib $(TILE_BUILD)/views/atn_tile_typical.lib $(TILE_BUILD)/views/atn_tile_fast.lib
 tile-ci: $(TILE_BUILD)/ci.pass
 floorplan-check: tile-floorplan-check
@@ -54,7 +56,7 @@ define tile_stamp
 $(TILE_BUILD)/stamps/$(1).sha256: $(TILE_$(1)_INPUTS) FORCE
 	@$(TILE_STAMP) $$@ $(TILE_$(1)_INPUTS)
 endef
-$(foreach stage,synth floorplan pins taps pdn scan place cts groute route finish gds views ci,$(eval $(call tile_stamp,$(stage))))
+$(foreach stage,synth floorplan pins taps pdn scan place cts groute route finish gds views views_placed ci,$(eval $(call tile_stamp,$(stage))))
 
 # synthesis
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/stamps/synth.sha256
@@ -82,8 +84,8 @@ $(eval $(call tile_stage,9_groute,groute))
 $(eval $(call tile_stage,10_route,route,$(TILE_ROUTE_THREADS)))
 $(eval $(call tile_stage,final,finish))
 
-# the finish stage writes the DEF beside the final database
-$(TILE_BUILD)/final.def: $(TILE_BUILD)/final.odb ;
+# the finish stage writes the DEF and the parasitics beside the final database
+$(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb ;
 
 # stream out with the platform's layer map, each cell an instance of the kit's layout
 $(TILE_BUILD)/final.gds: $(TILE_BUILD)/stamps/gds.sha256
@@ -91,13 +93,17 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/stamps/gds.sha256
 	$(PYTHON_EXE) flow/tile/gds.py
 
 # Write each corner's timing view in a session of its own, so that the fast view does not
-# take the slow corner's clock-to-output.
+# take the slow corner's clock-to-output. The views of the placed tile serve only the unit's
+# early checks in CI.
 $(TILE_BUILD)/views/atn_tile.lef $(TILE_BUILD)/views/atn_tile_slow.lib $(TILE_BUILD)/views/atn_tile_typical.lib $(TILE_BUILD)/views/atn_tile_fast.lib &: $(TILE_BUILD)/stamps/views.sha256
 	@echo "tile: views"
 	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/views
-	TILE_VIEW_CORNER=slow QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/8_views_slow.log flow/tile/views.tcl
-	TILE_VIEW_CORNER=typical $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/8_views_typical.log flow/tile/views.tcl
-	TILE_VIEW_CORNER=fast $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/8_views_fast.log flow/tile/views.tcl
+	$(foreach corner,slow typical fast,TILE_VIEW_STAGE=routed TILE_VIEW_CORNER=$(corner) QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/11_views_$(corner).log flow/tile/views.tcl &&) true
+
+$(TILE_BUILD)/views_placed/atn_tile.lef $(TILE_BUILD)/views_placed/atn_tile_slow.lib $(TILE_BUILD)/views_placed/atn_tile_typical.lib $(TILE_BUILD)/views_placed/atn_tile_fast.lib &: $(TILE_BUILD)/stamps/views_placed.sha256
+	@echo "tile: placed views"
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/views_placed
+	$(foreach corner,slow typical fast,TILE_VIEW_STAGE=placed TILE_VIEW_CORNER=$(corner) QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/8_views_$(corner).log flow/tile/views.tcl &&) true
 
 # CI: synthesis through placement, then the constraint, macro and supply checks
 $(TILE_BUILD)/ci.pass: $(TILE_BUILD)/stamps/ci.sha256

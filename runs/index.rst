@@ -61,3 +61,21 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - \-
      - \-
+   * - r06
+     - tile
+     - GDS and whole sign-off (FAIL on hold)
+     - 0 (+125.6 slack)
+     - 0
+     - -0.3 (SS)
+     - 0
+     - 0
+     - 5,748 cells, 9,448 die
+   * - r07
+     - unit
+     - global route
+     - -28.1
+     - -764.1
+     - -65.7 (SS)
+     - 0
+     - \-
+     - \-

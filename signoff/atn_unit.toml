@@ -4,6 +4,9 @@ include = ["signoff/atn_unit.limits.toml", "signoff/atn_unit_bumps.toml"]
 design = "designs/atn_unit.json"
 patience = 4
 
+[vars]
+tile_views = "build/atn_tile/views"
+
 [files]
 synth = "build/atn_unit/synth.v"
 odb = "build/atn_unit/final.odb"
@@ -25,6 +28,6 @@ model = ["model/fakeram7_2048x39.sv"]
 # Hardened tile, eight copies
 [[macro]]
 name = "atn_tile"
-lef = "build/atn_tile/views/atn_tile.lef"
+lef = "$tile_views/atn_tile.lef"
 gds = "build/atn_tile/final.gds"
-lib = { slow = "build/atn_tile/views/atn_tile_slow.lib", typical = "build/atn_tile/views/atn_tile_typical.lib", fast = "build/atn_tile/views/atn_tile_fast.lib" }
+lib = { slow = "$tile_views/atn_tile_slow.lib", typical = "$tile_views/atn_tile_typical.lib", fast = "$tile_views/atn_tile_fast.lib" }

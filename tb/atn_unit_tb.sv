@@ -1717,9 +1717,12 @@ module atn_unit_tb;
     start_run();
 
     // reset values
+    // POS_HI and POS_READ read the table, which no reset clears, so they are
+    // checked only once an entry has been written.
     $display("regs: reset values");
     for (int a = 0; a < 8'h30; a++)
-      check_register(8'(a));
+      if (a != ADDR_POS_HI && a != ADDR_POS_READ)
+        check_register(8'(a));
     foreach (far[i])
       check_register(far[i]);
 
@@ -1736,7 +1739,8 @@ module atn_unit_tb;
     foreach (far[i])
       write_register(far[i], random32());
     for (int a = 0; a < 8'h30; a++)
-      check_register(8'(a));
+      if (a != ADDR_POS_HI && a != ADDR_POS_READ)
+        check_register(8'(a));
     foreach (far[i])
       check_register(far[i]);
     read_register(ADDR_BAND_SPLIT, value);

@@ -8,6 +8,14 @@ set_kit_dont_use
 read_sdc constraints/atn_tile_func.sdc
 set_kit_wire_rc
 set_routing_layers -signal M2-M6 -clock M4-M6
+set block [ord::get_db_block]
+
+# Rename the scan input buffers and their nets without brackets, because the SPEF reader
+# cannot find an instance whose name has a bus index in its middle.
+foreach index {0 1 2 3} {
+  [$block findInst "test_scan_in\[$index\]_buffer"] rename test_scan_in_${index}_buffer
+  [$block findNet "test_scan_in\[$index\]_buffered"] rename test_scan_in_${index}_buffered
+}
 
 # Buffer the scan enable tree, which drives every scan flop and clock gate. Case analysis holds
 # the enable in both modes, which hides its load from repair_design, so it is lifted here.
@@ -31,10 +39,11 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 # Read the constraints again now that the tree exists, so that every port delay counts from
-# the registers' mean clock arrival.
+# the registers' mean clock arrival. The wires are estimated first, because the register
+# nearest the mean is chosen as the constraints are read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/atn_tile_func.sdc
-estimate_parasitics -placement
 
 # setup, then hold at both corners
 repair_timing -setup -repair_tns 100 -verbose

@@ -4,8 +4,6 @@ source flow/common/kit.tcl
 source flow/tile/corners.tcl
 read_db build/atn_tile/10_route.odb
 read_tile_corners
-set ::clock_tree_built 1
-read_sdc constraints/atn_tile_func.sdc
 set block [ord::get_db_block]
 
 # cells and area ahead of the fill
@@ -38,7 +36,7 @@ foreach row [$block getRows] {
 set placed_area 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  set placed_area [expr {$placed_area + double([$box dx]) * [$box dy]}]
+  set placed_area [expr {$placed_area + double([$box getDX]) * [$box getDY]}]
 }
 puts [format "finish: rows %.2f%% filled" [expr {100 * $placed_area / $row_area}]]
 if {$placed_area != $row_area} {
@@ -55,6 +53,11 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef build/atn_tile/final.spef
 read_spef -corner slow build/atn_tile/final.spef
 read_spef -corner fast build/atn_tile/final.spef
+
+# Read the constraints only now, so that the port delays count from the mean clock arrival
+# with the extracted wires.
+set ::clock_tree_built 1
+read_sdc constraints/atn_tile_func.sdc
 report_tile_timing final
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

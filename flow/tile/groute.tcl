@@ -5,8 +5,6 @@ source flow/tile/corners.tcl
 read_db build/atn_tile/8_cts.odb
 read_tile_corners
 set_kit_dont_use
-set ::clock_tree_built 1
-read_sdc constraints/atn_tile_func.sdc
 set_kit_wire_rc
 set block [ord::get_db_block]
 
@@ -30,9 +28,14 @@ set_global_routing_layer_adjustment M2-M6 0.25
 # route, and stop on any overflow
 global_route -congestion_report_file build/atn_tile/reports/9_groute_congestion.rpt -verbose
 
+# Read the constraints on the global routes' parasitics, from which the register nearest the
+# mean clock arrival is chosen.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/atn_tile_func.sdc
+
 # Repair slews and hold again on the global routes, which load the short paths more than the
 # placement's estimate did. The resizer routes its own changes incrementally.
-estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin 10 -verbose
 

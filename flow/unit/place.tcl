@@ -78,7 +78,7 @@ proc unit_join_chain_head {inst scan_in scan_out} {
   set data [[$inst findITerm D] getNet]
 
   # mux in front of D
-  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] ${name}_scan_enable_n]
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] ${name}_scan_enable_inv]
   set enable_n [odb::dbNet_create $block ${name}_scan_enable_n]
   [$inverter findITerm A] connect $enable
   [$inverter findITerm Y] connect $enable_n

@@ -9,62 +9,63 @@ one 2048x39 position SRAM) sends BF16 probabilities, running maxima and final
 sums to the P·V matrix engine. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
-![Placed unit: eight tiles beside the spine, SRAM in the spine's north half](runs/r03_unit_placed.png)
+![Routed tile](runs/r06_tile_routed.png)
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size with timing
-met at SS before the clock tree. The tile also has its clock tree and global
-route with setup and hold met at both corners (run r04). The unit's clock tree
-and global route (run r05) miss setup on the reset inputs by 309.5 ps and hold
-by 100 ps, on provisional tile views. Detailed routing, GDS, power, IR drop and
-the whole sign-off run are open.
+The design is not signed off. The tile is routed with no DRC violation and has
+its GDS and its views. Its whole sign-off run (r06) passes every check but
+hold at SS, which one scan input path misses by 0.3 ps in both modes. The unit
+is placed with +34.8 ps of slack and globally routed on the routed tile's
+views (r07), where it misses setup by 28.1 ps and hold by 65.7 ps at SS.
+The unit's detailed route, GDS, power, IR drop and whole sign-off run are open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 1111 ps at SS, 5% OCV, 33 ps uncertainty | tile +137.6 ps, unit +40.4 ps worst slack after detailed placement, ideal clocks | r02, r03 |
+| core clock, tile | 1111 ps at SS, 5% OCV, 33 ps uncertainty | +125.6 ps worst slack, routed and extracted, signoff | r06 |
+| core clock, unit | as above | +34.8 ps after placement, -28.1 ps after global route | r07 |
+| hold, tile | 8 ps uncertainty, SS and FF | -0.3 ps at SS (one path), signoff | r06 |
+| hold, unit | as above | -65.7 ps at SS, -54.3 ps at FF after global route | r07 |
 | key interval | at most 8.0 cycles | 8.0 (workload and every-maximum-rising runs) | bench |
-| tile cells | at most 52,000 (estimate 26,000) | 42,407 at ROWS_PER_TILE = 1 | r01, r02 |
+| tile cells | at most 52,000 (estimate 26,000) | 42,407 synthesized, 43,945 routed | r01, r06 |
 | unit's own cells | at most 32,000 (estimate 16,000) | 30,390 | r03 |
-| tile utilization | 58% at the start | 57.5% (97.2 um square), 59.0% placed | r02 |
+| tile utilization | 58% at the start | 57.5% (97.2 um square), 61.2% routed | r02, r06 |
 | channels | at most 12 um | 6.48 um | r03 |
-| register clock, scan shift | 10 ns | constrained; not timed after routing | open |
-| hold | 8 ps uncertainty, SS and FF | tile +22.2 ps at SS, +6.1 ps at FF after global route; unit -100.0 ps at FF | r04, r05 |
-| SLVT share | at most 35% of cells | 0% at synthesis | r02 |
-| IR drop | 1.0% tile, 1.4% unit, 2.4% in sum at peak load | not run | open |
-| DRC, LVS | no class beyond a stock block's | not run | open |
+| SLVT share | at most 35% of cells | 0% (LVT only) | r06 |
+| tile power and IR drop | 1.0% tile share | power 4.68 mW at SS, ir check passes | r06 |
+| IR drop, unit and sum | 1.4% unit, 2.4% in sum at peak load | not run | open |
+| DRC, LVS, tile | no class beyond a stock block's | drc and lvs checks pass | r06 |
 
-The placement figures come from the runs recorded in `runs/`, on the RTL and
-flow of commit 971f5ce; a clean clone of that commit rebuilt the tile to the
-same netlist and the same slacks in CI. Runs r04 and r05 used the stage
-scripts that landed in commits 7b3827d and 0cad1ca, on the same RTL. The key
-interval is from `signoff run --only bench` on the same RTL.
+The figures of r06 and r07 come from the flow and RTL of the commit that adds
+those two records.
+The key interval is from `signoff run --only bench` on the same RTL.
 
 Closed:
 
-- The bench's twelve runs pass on the RTL at both levels (`signoff run
-  --only lock,design,bench`), and cover 99.8% of the RTL's lines and 99.4%
-  of its branches (`--only coverage` at the unit).
+- The bench's twelve runs pass on the RTL at both levels, and cover 99.8% of
+  the RTL's lines and 99.4% of its branches (`--only coverage` at the unit).
 - Mutants pass at both levels: 29 of 30 and 19 of 20 at the tile, 30 of 30
   and 19 of 20 at the unit.
+- The tile is routed to GDS, and its whole sign-off run passes every check
+  but slack (r06), gate-level simulation of the bench included.
 - The scan flush shifts a pattern through every chain of the placed tile and
   of the placed unit.
-- The early sign-off run (constraints, exceptions, taps) passes on the placed
-  tile and on the unit.
+- The early sign-off run passes on the placed tile and on the unit.
 - The reference model's own check, the memory BIST against four planted SRAM
   faults, and the four-state reset check in Icarus pass.
 
 Open, each listed in `signoff/pending` where signoff checks it:
 
-- Clock trees, routing, GDS, power, IR drop, DRC, LVS and the whole
-  sign-off run, at both levels.
+- The tile's 0.3 ps hold miss at SS. A hold ECO on the routed tile did not
+  converge in detailed route and is not in the flow.
+- The unit's hold repair stops at its buffer cap (RSZ-0060), and its detailed
+  route, GDS, power, IR drop and whole sign-off run have not been made.
 - Flat timing across the hierarchy, the sum of the two levels' drops, and
   both fixed latencies measured at the tile's ports are not written yet.
+- RTL freeze is not declared.
 - Two mutants survive that no port can reach: the top leaf of the FP32
   conversion's leading-zero count (the accumulator never sets bit 52) and the
   sum's align-gate enable (it reloads a value that is already held).
-- The unit's scan-enable inverter and its output net share a name, which
-  Verilog netlists reject; the scan flush renames the net in its own session.
 
 ## Tools
 
@@ -89,7 +90,7 @@ calls it, and took 17 minutes on a clean clone.
 
 | Target | What it does |
 |---|---|
-| `tile-synth` ... `tile-place`, `tile-views` | tile stages: synthesis, floorplan, pins, taps, pdn, scan, place, views |
+| `tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-final`, `tile-gds`, `tile-views`, `tile-views-placed` | tile stages, synthesis to GDS; views of the routed tile, and of the placed tile for the unit's early run |
 | `unit-synth` ... `unit-place` | unit stages: synthesis, floorplan, macros, pins, taps, pdn, scan, place |
 | `tile-floorplan-check`, `unit-floorplan-check` | floorplan and scan rules on the placed database |
 | `bench`, `early` | signoff function checks, and the early sign-off run |
