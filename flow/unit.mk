@@ -35,7 +35,8 @@ UNIT_cts_INPUTS := flow/unit/cts.tcl flow/unit/geometry.tcl $(UNIT_CORNER_TCL) $
 UNIT_groute_INPUTS := flow/unit/groute.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_BUILD)/8_cts.odb
 UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/extract.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
   $(UNIT_BUILD)/9_groute.odb
-UNIT_eco_INPUTS := flow/unit/eco.tcl $(UNIT_BUILD)/10_route.odb
+UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/clock.tcl flow/unit/extract.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) \
+  $(UNIT_TILE_LIBS) $(UNIT_BUILD)/10_route.odb
 UNIT_finish_INPUTS := flow/unit/finish.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_BUILD)/11_eco.odb
 UNIT_gds_INPUTS := flow/unit/gds.py $(UNIT_BUILD)/final.def $(wildcard build/atn_tile/final.gds)
 UNIT_views_INPUTS := flow/unit/views.tcl flow/common/kit.tcl $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
