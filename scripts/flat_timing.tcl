@@ -181,6 +181,9 @@ dict for {cell count} $physical {
 }
 
 # Read parasitics of the unit and of each tile copy
+# OpenSTA joins each tile's port nets onto the unit's networks only while nothing
+# has been timed: a timing command between these reads drops the tiles' part of
+# every net that crosses a tile's edge.
 proc read_parasitics {spef path} {
   if {$path eq ""} {
     set text [captured "read_spef $spef" {read_spef $spef}]
@@ -278,8 +281,8 @@ if {$pulse_misses} {
 set report_dir [setting FLAT_REPORT_DIR build/flat]
 set report $report_dir/${mode}_$corner.rpt
 file mkdir $report_dir
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 >> $report
 report_check_types -min_pulse_width -violators -digits 1 >> $report
 puts "flat_timing: worst paths in $report"
 
