@@ -56,7 +56,7 @@ ci: tile-ci tile-floorplan-check early scan-flush-tile bench model-check own-tes
 # the project's own scripts on the final databases. It takes hours, so CI leaves it out.
 signoff: signoff-tile signoff-unit signoff-scripts
 
-signoff-tile: tile-gds tile-views
+signoff-tile: tile-gds tile-views tile-views-signoff
 	$(SIGNOFF) run signoff/atn_tile.toml -j 6 --out build/signoff/atn_tile
 
 signoff-unit: signoff-tile unit-gds unit-views

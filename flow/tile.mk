@@ -28,10 +28,11 @@ TILE_route_INPUTS := flow/tile/route.tcl $(TILE_BUILD)/9_groute.odb
 TILE_finish_INPUTS := flow/tile/finish.tcl flow/tile/corners.tcl flow/common/kit.tcl $(TILE_FUNC_SDC) $(TILE_BUILD)/10_route.odb
 TILE_gds_INPUTS := flow/tile/gds.py $(TILE_BUILD)/final.def
 TILE_views_INPUTS := flow/tile/views.tcl flow/common/kit.tcl $(TILE_FUNC_SDC) $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef
+TILE_views_signoff_INPUTS := $(TILE_views_INPUTS)
 TILE_views_placed_INPUTS := flow/tile/views.tcl flow/common/kit.tcl $(TILE_FUNC_SDC) $(TILE_BUILD)/7_place.odb
 TILE_ci_INPUTS := flow/tile/ci.tcl flow/common/kit.tcl $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_BUILD)/7_place.odb
 
-.PHONY: tile-synth tile-floorplan tile-pins tile-taps tile-pdn tile-scan tile-place tile-views tile-views-placed tile-ci
+.PHONY: tile-synth tile-floorplan tile-pins tile-taps tile-pdn tile-scan tile-place tile-views tile-views-signoff tile-views-placed tile-ci
 .PHONY: tile-cts tile-groute tile-route tile-final tile-gds
 .PHONY: tile-floorplan-check floorplan-check FORCE
 FORCE:
@@ -50,6 +51,7 @@ tile-final: $(TILE_BUILD)/final.odb
 tile-gds: $(TILE_BUILD)/final.gds
 tile-views-placed: $(TILE_BUILD)/views_placed/atn_tile.lef $(TILE_BUILD)/views_placed/atn_tile_slow.lib $(TILE_BUILD)/views_placed/atn_tile_typical.lib $(TILE_BUILD)/views_placed/atn_tile_fast.lib
 tile-views: $(TILE_BUILD)/views/atn_tile.lef $(TILE_BUILD)/views/atn_tile_slow.lib $(TILE_BUILD)/views/atn_tile_typical.lib $(TILE_BUILD)/views/atn_tile_fast.lib
+tile-views-signoff: $(TILE_BUILD)/views_signoff/atn_tile.lef $(TILE_BUILD)/views_signoff/atn_tile_slow.lib $(TILE_BUILD)/views_signoff/atn_tile_typical.lib $(TILE_BUILD)/views_signoff/atn_tile_fast.lib
 tile-ci: $(TILE_BUILD)/ci.pass
 floorplan-check: tile-floorplan-check
 
@@ -59,7 +61,7 @@ define tile_stamp
 $(TILE_BUILD)/stamps/$(1).sha256: $(TILE_$(1)_INPUTS) FORCE
 	@$(TILE_STAMP) $$@ $(TILE_$(1)_INPUTS)
 endef
-$(foreach stage,synth floorplan pins taps pdn scan place cts groute route finish gds views views_placed ci,$(eval $(call tile_stamp,$(stage))))
+$(foreach stage,synth floorplan pins taps pdn scan place cts groute route finish gds views views_signoff views_placed ci,$(eval $(call tile_stamp,$(stage))))
 
 # synthesis
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/stamps/synth.sha256
@@ -104,6 +106,13 @@ $(TILE_BUILD)/views/atn_tile.lef $(TILE_BUILD)/views/atn_tile_slow.lib $(TILE_BU
 	@echo "tile: views"
 	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/views
 	$(foreach corner,slow typical fast,TILE_VIEW_STAGE=routed TILE_VIEW_CORNER=$(corner) QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/11_views_$(corner).log flow/tile/views.tcl &&) true
+
+# The sign-off views, without the ports' loads, for the unit's change stage, its sign-off and
+# the hand-off
+$(TILE_BUILD)/views_signoff/atn_tile.lef $(TILE_BUILD)/views_signoff/atn_tile_slow.lib $(TILE_BUILD)/views_signoff/atn_tile_typical.lib $(TILE_BUILD)/views_signoff/atn_tile_fast.lib &: $(TILE_BUILD)/stamps/views_signoff.sha256
+	@echo "tile: sign-off views"
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/views_signoff
+	$(foreach corner,slow typical fast,TILE_VIEW_STAGE=signoff TILE_VIEW_CORNER=$(corner) QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/11_views_signoff_$(corner).log flow/tile/views.tcl &&) true
 
 $(TILE_BUILD)/views_placed/atn_tile.lef $(TILE_BUILD)/views_placed/atn_tile_slow.lib $(TILE_BUILD)/views_placed/atn_tile_typical.lib $(TILE_BUILD)/views_placed/atn_tile_fast.lib &: $(TILE_BUILD)/stamps/views_placed.sha256
 	@echo "tile: placed views"

@@ -14,6 +14,9 @@ UNIT_TCL := flow/unit/setup.tcl flow/unit/geometry.tcl flow/common/kit.tcl
 UNIT_RTL ?= $(sort $(wildcard rtl/*.sv))
 UNIT_TILE_LEF ?= build/atn_tile/views/atn_tile.lef
 UNIT_TILE_LIB ?= build/atn_tile/views/atn_tile_slow.lib
+# The change stage, fill and the unit's views time the tile on its sign-off views, which
+# carry no port loads; the stages up to routing ran on the routed views.
+UNIT_SIGNOFF_TILE_LIB ?= build/atn_tile/views_signoff/atn_tile_slow.lib
 PYTHON_EXE ?= python3
 export UNIT_TILE_LEF UNIT_TILE_LIB
 
@@ -30,17 +33,19 @@ UNIT_place_INPUTS := flow/unit/place.tcl $(UNIT_TCL) flow/common/scan.tcl $(UNIT
   $(UNIT_BUILD)/6_scan.odb
 UNIT_CORNER_TCL := flow/unit/corners.tcl flow/common/kit.tcl
 UNIT_TILE_LIBS := $(UNIT_TILE_LIB) $(UNIT_TILE_LIB:_slow.lib=_fast.lib)
+UNIT_SIGNOFF_TILE_LIBS := $(UNIT_SIGNOFF_TILE_LIB) $(UNIT_SIGNOFF_TILE_LIB:_slow.lib=_fast.lib)
 UNIT_cts_INPUTS := flow/unit/cts.tcl flow/unit/geometry.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
   $(UNIT_BUILD)/7_place.odb
 UNIT_groute_INPUTS := flow/unit/groute.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_BUILD)/8_cts.odb
 UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/extract.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
   $(UNIT_BUILD)/9_groute.odb
 UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/clock.tcl flow/unit/extract.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) \
-  $(UNIT_TILE_LIBS) $(UNIT_BUILD)/10_route.odb
-UNIT_finish_INPUTS := flow/unit/finish.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_BUILD)/11_eco.odb
+  $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route.odb
+UNIT_finish_INPUTS := flow/unit/finish.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) \
+  $(UNIT_BUILD)/11_eco.odb
 UNIT_gds_INPUTS := flow/unit/gds.py $(UNIT_BUILD)/final.def $(wildcard build/atn_tile/final.gds)
-UNIT_views_INPUTS := flow/unit/views.tcl flow/common/kit.tcl $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
-  $(UNIT_TILE_LIB:_slow.lib=_typical.lib) $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.spef
+UNIT_views_INPUTS := flow/unit/views.tcl flow/common/kit.tcl $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) \
+  $(UNIT_SIGNOFF_TILE_LIB:_slow.lib=_typical.lib) $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.spef
 
 .PHONY: unit-synth unit-floorplan unit-macros unit-pins unit-taps unit-pdn unit-scan unit-place unit-bumps
 .PHONY: unit-cts unit-groute unit-route unit-eco unit-final unit-gds unit-views
@@ -86,13 +91,13 @@ $(UNIT_BUILD)/synth.v: $(UNIT_BUILD)/stamps/synth.sha256
 	cp $(UNIT_BUILD)/orfs/reports/asap7/atn_unit/base/synth_stat.txt $(UNIT_BUILD)/synth_stat.txt
 
 # own stages, each from the database before it, on THREADS threads unless a
-# third argument gives the count
+# third argument gives the count, with the environment of a fourth
 define unit_stage
 $(UNIT_BUILD)/$(1).odb: $(UNIT_BUILD)/stamps/$(2).sha256
 	@echo "unit: $(2)"
 	@mkdir -p $(UNIT_BUILD)/logs
 	@start=$$$$(date +%s); \
-	openroad -no_init -threads $(or $(3),$(UNIT_THREADS)) -exit -log $(UNIT_BUILD)/logs/$(1).log flow/unit/$(2).tcl && \
+	$(4) openroad -no_init -threads $(or $(3),$(UNIT_THREADS)) -exit -log $(UNIT_BUILD)/logs/$(1).log flow/unit/$(2).tcl && \
 	echo "$(2) $(or $(3),$(UNIT_THREADS)) threads $$$$(( $$$$(date +%s) - start )) s" | tee -a $(UNIT_BUILD)/logs/stage_times.txt
 endef
 $(eval $(call unit_stage,1_floorplan,floorplan))
@@ -105,8 +110,8 @@ $(eval $(call unit_stage,7_place,place))
 $(eval $(call unit_stage,8_cts,cts))
 $(eval $(call unit_stage,9_groute,groute))
 $(eval $(call unit_stage,10_route,route,$(UNIT_ROUTE_THREADS)))
-$(eval $(call unit_stage,11_eco,eco,$(UNIT_ROUTE_THREADS)))
-$(eval $(call unit_stage,final,finish))
+$(eval $(call unit_stage,11_eco,eco,$(UNIT_ROUTE_THREADS),UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB)))
+$(eval $(call unit_stage,final,finish,,UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB)))
 
 # the finish stage writes the DEF and the parasitics beside the final database
 $(UNIT_BUILD)/final.def $(UNIT_BUILD)/final.spef: $(UNIT_BUILD)/final.odb ;
@@ -116,7 +121,7 @@ $(UNIT_BUILD)/final.def $(UNIT_BUILD)/final.spef: $(UNIT_BUILD)/final.odb ;
 $(UNIT_BUILD)/views/atn_unit.lef $(UNIT_BUILD)/views/atn_unit_slow.lib $(UNIT_BUILD)/views/atn_unit_typical.lib $(UNIT_BUILD)/views/atn_unit_fast.lib &: $(UNIT_BUILD)/stamps/views.sha256
 	@echo "unit: views"
 	@mkdir -p $(UNIT_BUILD)/logs $(UNIT_BUILD)/views
-	$(foreach corner,slow typical fast,UNIT_VIEW_CORNER=$(corner) $(UNIT_OPENROAD) -log $(UNIT_BUILD)/logs/11_views_$(corner).log flow/unit/views.tcl &&) true
+	$(foreach corner,slow typical fast,UNIT_VIEW_CORNER=$(corner) UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB) $(UNIT_OPENROAD) -log $(UNIT_BUILD)/logs/11_views_$(corner).log flow/unit/views.tcl &&) true
 
 # stream out with the platform's layer map, the tile's and the kit's layouts as instances
 $(UNIT_BUILD)/final.gds: $(UNIT_BUILD)/stamps/gds.sha256

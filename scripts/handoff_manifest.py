@@ -51,13 +51,14 @@ def signoff_run(folder):
 def expected_files(level, signoff_folder):
     """Each file of a level's hand-off, with the file it copies or the database it is written from."""
     build = f"build/{level}"
+    views = f"{build}/views_signoff" if level == "atn_tile" else f"{build}/views"
     database = f"{build}/final.odb"
     files = [
         (f"{level}.gds", {"copy_of": f"{build}/final.gds", "made_by": f"flow GDS stage (flow/{level[4:]}/gds.py)"}),
-        (f"{level}.lef", {"copy_of": f"{build}/views/{level}.lef", "made_by": f"flow views stage (flow/{level[4:]}/views.tcl)"}),
+        (f"{level}.lef", {"copy_of": f"{views}/{level}.lef", "made_by": f"flow views stage (flow/{level[4:]}/views.tcl)"}),
     ]
     for corner, name in CORNERS.items():
-        files.append((f"{level}_{name}.lib", {"copy_of": f"{build}/views/{level}_{name}.lib",
+        files.append((f"{level}_{name}.lib", {"copy_of": f"{views}/{level}_{name}.lib",
                                               "made_by": f"flow views stage (flow/{level[4:]}/views.tcl), {corner}"}))
     for corner in CORNERS:
         files.append((f"{level}_{corner}.spef", {"copy_of": f"{signoff_folder}/parasitics/{corner}.spef",

@@ -5,7 +5,7 @@ design = "designs/atn_unit.json"
 patience = 4
 
 [vars]
-tile_views = "build/atn_tile/views"
+tile_views = "build/atn_tile/views_signoff"
 
 [files]
 synth = "build/atn_unit/synth.v"

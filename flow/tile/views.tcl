@@ -3,8 +3,8 @@
 source flow/common/kit.tcl
 set corner $::env(TILE_VIEW_CORNER)
 set stage $::env(TILE_VIEW_STAGE)
-set views [dict get {routed build/atn_tile/views placed build/atn_tile/views_placed} $stage]
-read_db [dict get {routed build/atn_tile/final.odb placed build/atn_tile/7_place.odb} $stage]
+set views [dict get {routed build/atn_tile/views signoff build/atn_tile/views_signoff placed build/atn_tile/views_placed} $stage]
+read_db [dict get {routed build/atn_tile/final.odb signoff build/atn_tile/final.odb placed build/atn_tile/7_place.odb} $stage]
 read_kit_liberty [dict get {slow SS typical TT fast FF} $corner]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,13 +16,23 @@ set file [open constraints/atn_tile_func.sdc]
 set constraints [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+
+# The sign-off views leave out the ports' loads too. write_timing_model adds an
+# input's load to its pin capacitance (20.64 fF on each bc_ input for 0.64 fF
+# of its own) and an output's load to its arcs (about 39 ps on a 40 fF
+# output), while the unit's extraction already carries those wires. The
+# routed views keep them, because the unit's stages up to routing were run on
+# them.
+if {$stage eq "signoff"} {
+  regsub -all -line {^set_load .*$} $constraints {} constraints
+}
 set file [open $views/atn_tile_views.sdc w]
 puts $file $constraints
 close $file
 
 # Time the routed tile with its clock tree and extracted wires. The placed tile, whose
 # views serve only the unit's early checks, has estimated wires and an ideal clock.
-if {$stage eq "routed"} {
+if {$stage ne "placed"} {
   read_spef build/atn_tile/final.spef
   set ::clock_tree_built 1
 } else {
@@ -67,6 +77,9 @@ file delete $views/atn_tile_blocked.lef
 puts "views: $views/atn_tile.lef, M6 open on every third track"
 
 # picture of the tile, without the grid
+if {$stage eq "signoff"} {
+  exit
+}
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   build/atn_tile/atn_tile_$stage.png
 puts "views: build/atn_tile/atn_tile_$stage.png"
