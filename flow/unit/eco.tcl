@@ -275,7 +275,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Keep a free site on each side of every new or changed cell. In run r16 the
+# router stopped with DRT-1231 on a scan flop's SE pin beside the new cells,
+# whose access point it no longer found.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -303,8 +312,23 @@ foreach net [dict values $nets] {
 }
 puts "unit: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $unit_build/reports/11_eco_congestion.rpt
+# Should the router still lose a pin's access point, route every net again
+# from its global guides, which takes about as long as the route stage's first
+# route.
 set route_start [clock seconds]
-detailed_route -output_drc $unit_build/reports/11_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+if {[catch {detailed_route -output_drc $unit_build/reports/11_eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+  puts "unit: change stage's detailed route stopped after [expr {[clock seconds] - $route_start}] s: $message"
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "unit: wires taken off all $rerouted nets, routing again from the guides"
+  set route_start [clock seconds]
+  detailed_route -output_drc $unit_build/reports/11_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+}
 puts "unit: change stage's detailed route took [expr {[clock seconds] - $route_start}] s"
 
 # count what the router left
