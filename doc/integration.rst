@@ -37,6 +37,7 @@ or atn_unit)
 ``LEVEL.lef``                  abstract; the tile's blocks M1 to M5 and leaves every third M6
                                track and M7 open for the unit
 ``LEVEL_slow.lib``,            timing views at SS, TT and FF, written from the routed level
+                               without port loads (the tile's sign-off views)
 ``LEVEL_typical.lib``,
 ``LEVEL_fast.lib``
 ``LEVEL.v``                    netlist of the final database, without fill and tap cells
@@ -325,5 +326,7 @@ These are limits of the design as built:
   modelled at 4 mW spread over its area.
 - The tile views are written from the routed tile's timing, so the unit's
   timing rests on those abstracts. Flat timing checks the levels together.
+  Views written with the tile's port loads in their constraints count those
+  loads on top of the unit's wires: use the sign-off views, which carry none.
 - Parasitics come from one set of extraction rules for every corner.
 - Cell counts leave out fill, taps and decap.

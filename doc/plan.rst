@@ -515,11 +515,16 @@ flops of the tile give chains of 753 or 754 flops, all on ``clk_core``.
 Views
 ~~~~~
 
-The tile's abstract LEF and its slow and fast Liberty views are written from
-the placed database, each corner in its own session, from the functional
-constraints without their driving cell. The clock is ideal and the wires are
-estimated, so the views are estimates until they are written again from the
-routed tile.
+The tile's abstract LEF and its Liberty views are written for each corner in a
+session of its own, from the functional constraints without their driving
+cell. The placed tile's views have an ideal clock and estimated wires and
+serve only the unit's early checks. The routed tile gives two sets. The routed
+views keep the tile's port loads, and the unit's stages up to routing ran on
+them. The sign-off views leave the loads out as well, because
+``write_timing_model`` adds an input's load to its pin capacitance and an
+output's load to its arcs, while the unit's extraction already carries those
+wires. The unit's change stage, fill, views and sign-off, and the hand-off,
+take the sign-off views.
 
 Unit floorplan
 --------------

@@ -134,6 +134,16 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - 0
      - 5,943 cell area, 99,643 die
+   * - r14
+     - unit
+     - GDS and whole sign-off on r12b's tile views (FAIL on output setup,
+       hold and VDD drop)
+     - -10.3 (signoff, func SS, test_scan_out[20]); -52.4 flat
+     - -12.9 (total of the 2 misses)
+     - -5.5 (FF); -41.6 flat
+     - 0
+     - 0
+     - 5,967 cell area, 99,643 die
    * - r15
      - tile
      - release run on r12b (PASS), and r12b rebuilt from a clean clone
@@ -144,3 +154,12 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - 0
      - 5,868 cell area, 9,448 die
+   * - r16
+     - unit
+     - change stage on r14's route, stopped in detailed routing (DRT-1231)
+     - +20.0 (repair, SS)
+     - 0
+     - +10.0 (repair, FF)
+     - \-
+     - \-
+     - \-
