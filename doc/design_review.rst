@@ -216,6 +216,40 @@ run that covers it. Bench runs are named by their plusargs in
        register paths over the 25 ps budget, hold misses at the tiles'
        broadcast inputs and flat timing's misses.
      - high
-     - Open: the rebalance has to read its gap and place its delays on the
-       same estimate, and be checked on the detailed routes.
-     - run r14 (open)
+     - The change stage takes the global-route delay buffers out and balances
+       the tiles against the registers on the route's own extraction, with
+       buffers ahead of the registers' tree. Open: the stage's route does not
+       yet complete (row 25).
+     - runs r16 and r17 (tiles 1.6 to 9.8 ps before the registers on the
+       extraction; no routed result, open)
+   * - 23
+     - The tile's views counted its port loads twice at the unit:
+       ``write_timing_model`` put the 20 fF input budget into each ``bc_``
+       pin's capacitance (20.64 fF for 0.64 fF of its own) and the 40 fF
+       output load into the output arcs (about 39 ps), on top of the unit's
+       extracted wires. On r14's route the unit read FF hold at -5.0 ps with
+       them and -37.2 ps without, against -41.6 ps flat.
+     - high
+     - The tile writes sign-off views without port loads, which the unit's
+       change stage, fill, views, sign-off and hand-off take. The stages up
+       to routing keep the routed views on which r14 was built.
+     - run r17 (on the extraction; no routed result, open)
+   * - 24
+     - Sign-off feeds a tile's current into the middle of each M6 supply pin,
+       where a VSS strap lands. The VDD node lay 4.32 um of minimum-width M6
+       from its nearest landings, and r14's VDD drop was 1.80% there against
+       0.48% at the landings.
+     - high
+     - Two VDD M7 straps 1.08 um either side of each tile's centre line,
+       added by the change stage.
+     - runs r16 and r17 (added; not yet measured by sign-off, open)
+   * - 25
+     - A routing pass after the change stage's edits failed twice: the
+       incremental route stopped with DRT-1231 on a scan flop's SE pin that
+       did not change (r16, r17), and a full route from the guides left 662
+       M1 and M2 spacing violations at clock gate outputs, whose nets carry
+       the tree's non-default rule (r17).
+     - high
+     - Open: move the balance and the repair into the route stage ahead of
+       its second route, which routed 2,745 changed nets clean in r14.
+     - runs r16 and r17 (open)

@@ -163,3 +163,22 @@ and what followed. A dash means that the stage was not reached.
      - \-
      - \-
      - \-
+   * - r17
+     - unit
+     - change stage on r14's route with the tile's sign-off views, stopped
+       with 662 violations after a full route
+     - +20.0 (repair, SS)
+     - 0
+     - +10.0 (repair, FF)
+     - \-
+     - 662
+     - \-
+   * - r18
+     - tile
+     - release run again at commit f3855cc (PASS)
+     - 0 (+112.7 slack)
+     - 0
+     - +15.4 (FF)
+     - 0
+     - 0
+     - 5,868 cell area, 9,448 die

@@ -15,16 +15,36 @@ sums to the P·V matrix engine. The specification is in `doc/plan.rst` and
 ## Status
 
 The design is not signed off. The tile passes its whole sign-off run at
-peak load (r12, SIGNOFF PASS) and its release run (r15, `signoff run
---release`, SIGNOFF PASS), and `make signoff-tile` from a clean clone rebuilt
-the same database and views (r15). The unit's latest whole sign-off run is
-r14 (SIGNOFF FAIL): 26 checks pass, DRC, LVS, slews, power, equivalence,
-gate-level simulation and the function checks among them, while three
-misses stand in `signoff/pending`: output setup on two scan outputs
-(-10.3 ps at SS), hold on 13 tile inputs (-5.5 ps at FF) and the VDD drop
-(1.80% against the unit's 1.4% share). With those rows `signoff run` reads
-OPEN, not PASS. In r14 the tiles' registers are clocked about 50 ps after
-the unit's, which the project's clock report and flat timing show.
+peak load (r12, SIGNOFF PASS) and its release run (r15, and again at commit
+f3855cc in r18, `signoff run --release`, SIGNOFF PASS), and
+`make signoff-tile` from a clean clone rebuilt the same database and views
+(r15). The unit's latest whole sign-off run is r14 (SIGNOFF FAIL): 26 checks
+pass, DRC, LVS, slews, power, equivalence, gate-level simulation and the
+function checks among them.
+
+Since r14 the tile also writes sign-off views without its port loads
+(commit 4d6d4aa). The views that r14 was built and signed off on counted the
+tile's 20 fF input budget in each `bc_` pin and its 40 fF output load in its
+arcs, on top of the unit's extracted wires, so they read the unit's hold on
+the tiles' inputs about 32 ps too good and its setup on the tiles' outputs
+about 36 ps too bad. The unit's sign-off now reads the sign-off views. On
+r14's database `signoff run --only slack` then gives setup +16.2 ps and
+hold -37.6 ps at FF (1,445 endpoints), -28.7 ps at TT and -19.4 ps at SS,
+all into the tiles' broadcast inputs, because the tiles are clocked 40 to
+64 ps after the unit's registers. Flat timing read -41.6 ps on the same
+database. These misses stand in `signoff/pending` with r14's VDD drop
+(1.80% against the unit's 1.4% share), so `signoff run` reads OPEN, not
+PASS.
+
+The change stage (`flow/unit/eco.tcl`, commits 613d8a4 and d979c0d)
+balances the tiles against the registers on the route's extraction (1.6 to
+9.8 ps, r16 and r17), adds two VDD straps beside each tile's centre line,
+where sign-off feeds the tile's current, and repairs hold to 10 ps. Its
+route has not yet completed: the incremental route stopped with DRT-1231
+in r16 and r17, and r17's full route from the guides left 662 M1 and M2
+spacing violations at clock gate outputs. `make unit-eco` at this commit
+therefore stops with an error, and the unit's final database, GDS and
+views in a build are r14's, from the unit flow of commit 79faab4.
 
 The RTL is frozen at commit 50c9a56, the last commit that changed `rtl/`.
 A later RTL change needs a reason from a report, a review or a failing test,
@@ -32,10 +52,10 @@ given in its commit message.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, tile | 1111 ps at SS, 5% OCV, 33 ps uncertainty | +112.7 ps worst slack, routed and extracted, signoff | r12, r15 |
-| core clock, unit | as above | -10.3 ps at SS on 2 scan outputs (func), every other endpoint met, signoff; -52.4 ps flat (`flat-timing`, `prob_ready`) | r14 |
-| hold, tile | 8 ps uncertainty, SS and FF | +15.4 ps (FF), signoff | r12, r15 |
-| hold, unit | as above | -5.5 ps at FF on 13 tile inputs, signoff; -41.6 ps flat at FF | r14 |
+| core clock, tile | 1111 ps at SS, 5% OCV, 33 ps uncertainty | +112.7 ps worst slack, routed and extracted, signoff | r12, r15, r18 |
+| core clock, unit | as above | +16.2 ps at SS on the sign-off views (r14's database, `--only slack`); -10.3 ps on the routed views (r14's whole run); -52.4 ps flat (`flat-timing`, `prob_ready`) | r14 |
+| hold, tile | 8 ps uncertainty, SS and FF | +15.4 ps (FF), signoff | r12, r15, r18 |
+| hold, unit | as above | -37.6 ps at FF on 1,445 tile inputs on the sign-off views (`--only slack`); -5.5 ps on the routed views (r14's whole run); -41.6 ps flat at FF | r14 |
 | slew, unit | 0.32 ns (SDC) | no pin over, signoff | r14 |
 | launch to capture clock, unit | at most 25 ps on every register path at SS after routing | 2,707 of 16,249 paths over, worst 77.5 ps (`clock-report`, sign-off extraction) | r14 |
 | key interval | at most 8.0 cycles | 8.0 (workload and every-maximum-rising runs) | bench |
@@ -52,18 +72,19 @@ given in its commit message.
 | die area | tile at most 9,450 um2, unit at most 99,650 um2 | 9,447.8 and 99,643.2 um2 | r12, r14 |
 
 The tile's figures come from the flow of commit 0d7fa15 with the landings
-and power window of commit 908241b; r15 rebuilt it at commit 8eec65c. The
-unit's figures come from r14: the unit flow of commit 79faab4 (commit
-ec64ae5 only pins its thread counts), signed off and checked by the project's
-scripts in the checkout of commit a323d94; commit 5b99b5a then put r14's
-misses into `signoff/pending`, and a run of the slack, IR and electrical
-groups with those rows read OPEN on all three misses and passed electrical. The key interval is from `signoff run --only bench` on the
-same RTL.
+and power window of commit 908241b; r15 rebuilt it at commit 8eec65c, and
+r18 ran its release run again at commit f3855cc. The unit's whole-run
+figures come from r14: the unit flow of commit 79faab4 (commit ec64ae5 only
+pins its thread counts), signed off and checked by the project's scripts in
+the checkout of commit a323d94. The unit's figures on the sign-off views
+come from `signoff run --only slack` on r14's database at commit f3855cc
+with this commit's `signoff/pending`. The key interval is from
+`signoff run --only bench` on the same RTL.
 
 Closed:
 
 - The tile: routed with no DRC violation, GDS, views, SIGNOFF PASS in its
-  whole sign-off run at peak load (r12) and in its release run (r15), with
+  whole sign-off run at peak load (r12) and in its release runs (r15, r18), with
   40 fF on its result and chain outputs and 20 fF on its broadcast inputs,
   gate-level simulation of the bench included. `make signoff-tile` from a
   clean clone gave the same database, netlist and views (r15).
@@ -90,33 +111,34 @@ Closed:
 
 Open, each listed in `signoff/pending` where signoff checks it:
 
-- Unit output setup (r14): -10.3 ps at SS from `u_tile5/test_scan_out[0]`
-  to `test_scan_out[20]` and on one more scan output. The tile's chain end
-  is 506.6 ps after its clock pin at SS, and the unit's wire and buffers to
-  the north edge take 156 ps against about 142 ps that the test port's
-  half-period budget leaves.
-- Unit hold (r14): -5.5 ps at FF on 13 tile broadcast inputs. The route
-  stage's repair read +8.0 ps on placement estimates of the nets that it
-  added, which are longer than the routes, and the second route took 13.5 ps.
+- Unit hold: -37.6 ps at FF on 1,445 tile broadcast inputs, -28.7 ps at TT
+  and -19.4 ps at SS, on r14's database with the tile's sign-off views. The
+  tiles are clocked 40 to 64 ps after the unit's registers. The change stage
+  balances them on the extraction (r16, r17), where FF hold then reads
+  +2.3 ps before repair and +10.0 ps after, but its route has not completed.
+- The change stage's route (`make unit-eco`): the incremental route stopped
+  with DRT-1231 on `u_collector/g_record[1].g_word[4].word_q[14]$_DFF_P_/SE`
+  in r16 and r17, and r17's full route from the guides left 662 M1 and M2
+  spacing violations at clock gate outputs (`runs/r17_unit_violations.png`).
+  The next step is to take the balance and the repair into the route stage,
+  ahead of its second route, and run the unit from its clock tree on the
+  sign-off views.
 - Unit VDD drop (r14): 1.80% at u_tile4's pin node against the unit's 1.4%
-  share, with each tile drawing its key-stream power. Every tile's pin node
-  reads 1.7 to 1.8%, where the solver feeds a tile's whole current 4.32 um
-  of M6 strap from the landings, a length that the tile's own run counts
-  too; the spine's cells read at most 0.987% (`doc/power_grid.rst`).
+  share. Every tile's pin node reads 1.7 to 1.8%, where the solver feeds a
+  tile's whole current 4.32 um of M6 strap from the landings; the spine's
+  cells read at most 0.987% (`doc/power_grid.rst`). The change stage adds
+  VDD straps 1.08 um from that node, which sign-off has not yet measured.
 - Launch and capture clocks within 25 ps on every register path at SS after
-  routing: not met (r14: 2,707 paths over, worst 77.5 ps). The tiles'
-  registers arrive 51.7 ps after the unit's free registers at SS. The
-  global-route stage's rebalance of the tiles' taps left them 19 to 33 ps
-  late with r12's final tile trees (in r13, with the first pass's trees, it
-  brought the paths over from 2,217 to 953).
+  routing: not met (r14: 2,707 paths over, worst 77.5 ps), from the tiles'
+  late clock.
 - Flat timing (`flat-timing`, r14): setup -52.4 ps at SS on `prob_ready`,
   hold -26.0 ps at SS and -41.6 ps at FF into the tiles' broadcast
   registers; both follow the tiles' late clock.
 - Hold buffers: 8,482 in r14, 2,692 of them on tile inputs and 4,042 on scan
   stitches between registers on different clock leaves.
 - `make signoff` has not been run end to end from a clean checkout: the
-  tile's part was (r15); the unit's part takes about five hours, more than
-  was left beside r14.
+  tile's part was (r15); the unit's part takes about five hours, and at this
+  commit it stops at the change stage.
 - Release 1.0 (`signoff run --release` at the unit, release notes, tag) waits
   for the unit's sign-off.
 - Mutants that survive: at the tile, the top leaf of the FP32 conversion's
@@ -159,7 +181,7 @@ the last minutes of a sign-off run. It ends by naming each failed recipe.
 
 | Target | What it does |
 |---|---|
-| `tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-final`, `tile-gds`, `tile-views`, `tile-views-placed` | tile stages, synthesis to GDS; views of the routed tile, and of the placed tile for the unit's early run |
+| `tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-final`, `tile-gds`, `tile-views`, `tile-views-signoff`, `tile-views-placed` | tile stages, synthesis to GDS; views of the routed tile with its port loads (the unit's stages up to routing) and without them (the unit's change stage, sign-off and hand-off), and of the placed tile for the unit's early run |
 | `unit-synth` ... `unit-place`, `unit-cts`, `unit-groute`, `unit-route`, `unit-eco`, `unit-final`, `unit-gds`, `unit-views` | unit stages: synthesis, floorplan, macros, pins, taps, pdn, scan, place, clock tree, routing, the change stage on the routed database, fill, GDS and views |
 | `signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's scripts on the final databases (hours) |
 | `handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
