@@ -173,9 +173,9 @@ make ci
 This runs both levels' function checks with mutants, the model check and the
 project's own checks, the tile's flow through placement with its floorplan
 check and scan flush, and the early sign-off run of both levels. `.ci/run`
-calls it with 4 make jobs on 12 cores or more (2 below), and took 10 minutes
-on a clean clone with an empty HOME at commit a017fcb on 15 cores, beside
-the last minutes of a sign-off run. It ends by naming each failed recipe.
+calls it with 4 make jobs on 12 cores or more (2 below), and took 608 s
+on a clean clone with an empty HOME at commit b603ab1 on 15 cores, beside
+an 8-thread route of the unit. It ends by naming each failed recipe.
 
 ## Make targets
 
