@@ -251,5 +251,7 @@ run that covers it. Bench runs are named by their plusargs in
        the tree's non-default rule (r17).
      - high
      - Open: move the balance and the repair into the route stage ahead of
-       its second route, which routed 2,745 changed nets clean in r14.
+       its second route, which routed 2,745 changed nets clean in r14. A
+       trial that took up the stuck flop's nets before the route got past
+       the DRT-1231 point (r17's record).
      - runs r16 and r17 (open)

@@ -77,6 +77,21 @@ same nets had ended with 3 violations (r14).
 runs/r17_unit_violations.png`` draws the map (M1 markers lie under the M2
 ones).
 
+Trials outside the flow
+-----------------------
+
+Two trials ran the same stage from scratch copies of the scripts on a copy of
+``10_route.odb`` (8 threads), without writing into ``build/atn_unit``:
+
+* without ``repair_design``: the incremental route stopped with DRT-1231 on
+  the same SE pin in its third iteration, so the slew repair is not the
+  trigger;
+* also without ``repair_design``, and with the wires of the five nets of that
+  flop taken up before the route: the route passed its third iteration with
+  664 violations and no DRT-1231 (961, 669 and 664 after iterations 0 to 2).
+  It was still routing when this record was written, so whether it ends
+  clean is not known.
+
 What follows
 ------------
 
