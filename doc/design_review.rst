@@ -252,6 +252,6 @@ run that covers it. Bench runs are named by their plusargs in
      - high
      - Open: move the balance and the repair into the route stage ahead of
        its second route, which routed 2,745 changed nets clean in r14. A
-       trial that took up the stuck flop's nets before the route got past
-       the DRT-1231 point (r17's record).
+       trial that took up the stuck flop's nets before the route, without
+       the slew repair, routed clean in 4,722 s (r17's record).
      - runs r16 and r17 (open)

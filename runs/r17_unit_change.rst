@@ -88,9 +88,10 @@ Two trials ran the same stage from scratch copies of the scripts on a copy of
   trigger;
 * also without ``repair_design``, and with the wires of the five nets of that
   flop taken up before the route: the route passed its third iteration with
-  664 violations and no DRT-1231 (961, 669 and 664 after iterations 0 to 2).
-  It was still routing when this record was written, so whether it ends
-  clean is not known.
+  664 violations and no DRT-1231 (961, 669 and 664 after iterations 0 to 2),
+  and ended with no violation after 4,722 s (15, 3 and 0 in its last
+  iterations). Its database was neither finished nor signed off, and the
+  trial named the flop by hand, so it is no result of the flow.
 
 What follows
 ------------
