@@ -3,10 +3,11 @@
 include flow/common/orfs.mk
 
 UNIT_BUILD := build/atn_unit
-# Thread counts are pinned, because a stage repeats exactly only at the same count:
-# these are the counts of the runs that the README's figures come from.
+# Thread counts are pinned, because a stage repeats exactly only at the same count.
+# The route and change stages, the flow's longest, take 12 of the machine's 15 cores,
+# since nothing else of the flow runs beside them.
 UNIT_THREADS ?= 8
-UNIT_ROUTE_THREADS ?= 8
+UNIT_ROUTE_THREADS ?= 12
 UNIT_OPENROAD := openroad -no_init -threads $(UNIT_THREADS) -exit
 UNIT_STAMP := flow/common/stamp.sh
 UNIT_FUNC_SDC := constraints/atn_unit_func.sdc
@@ -14,8 +15,9 @@ UNIT_TCL := flow/unit/setup.tcl flow/unit/geometry.tcl flow/common/kit.tcl
 UNIT_RTL ?= $(sort $(wildcard rtl/*.sv))
 UNIT_TILE_LEF ?= build/atn_tile/views/atn_tile.lef
 UNIT_TILE_LIB ?= build/atn_tile/views/atn_tile_slow.lib
-# The change stage, fill and the unit's views time the tile on its sign-off views, which
-# carry no port loads; the stages up to routing ran on the routed views.
+# The route and change stages, fill and the unit's views time the tile on its sign-off
+# views, which carry no port loads, since from the first route on the unit's extraction
+# carries the wires; the stages up to global routing take the routed views.
 UNIT_SIGNOFF_TILE_LIB ?= build/atn_tile/views_signoff/atn_tile_slow.lib
 PYTHON_EXE ?= python3
 export UNIT_TILE_LEF UNIT_TILE_LIB
@@ -37,10 +39,10 @@ UNIT_SIGNOFF_TILE_LIBS := $(UNIT_SIGNOFF_TILE_LIB) $(UNIT_SIGNOFF_TILE_LIB:_slow
 UNIT_cts_INPUTS := flow/unit/cts.tcl flow/unit/geometry.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
   $(UNIT_BUILD)/7_place.odb
 UNIT_groute_INPUTS := flow/unit/groute.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_BUILD)/8_cts.odb
-UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/extract.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
-  $(UNIT_BUILD)/9_groute.odb
-UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/clock.tcl flow/unit/extract.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) \
-  $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route.odb
+UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
+  $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/9_groute.odb
+UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
+  $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route.odb
 UNIT_finish_INPUTS := flow/unit/finish.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) \
   $(UNIT_BUILD)/11_eco.odb
 UNIT_gds_INPUTS := flow/unit/gds.py $(UNIT_BUILD)/final.def $(wildcard build/atn_tile/final.gds)
@@ -109,7 +111,7 @@ $(eval $(call unit_stage,6_scan,scan))
 $(eval $(call unit_stage,7_place,place))
 $(eval $(call unit_stage,8_cts,cts))
 $(eval $(call unit_stage,9_groute,groute))
-$(eval $(call unit_stage,10_route,route,$(UNIT_ROUTE_THREADS)))
+$(eval $(call unit_stage,10_route,route,$(UNIT_ROUTE_THREADS),UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB)))
 $(eval $(call unit_stage,11_eco,eco,$(UNIT_ROUTE_THREADS),UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB)))
 $(eval $(call unit_stage,final,finish,,UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB)))
 

@@ -55,4 +55,70 @@ add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# Two more VDD straps over each tile, 1.08 um either side of its centre line,
+# each a copy of the tile grid's VDD strap nearest the centre line with its V6
+# and V7 cuts, shifted. Sign-off feeds each tile's current into the middle of
+# each M6 supply pin, on the centre line, where a VSS strap lands; VDD's
+# nearest landings were 4.32 um away on a minimum-width M6 strap, and that
+# length made up most of the unit's 1.80% VDD drop in run r14. pdngen places a
+# macro grid's straps only at one pitch, so the two are copied here.
+set block [ord::get_db_block]
+set vdd [$block findNet VDD]
+set swire [lindex [$vdd getSWires] 0]
+set m7 [[ord::get_db_tech] findLayer M7]
+set shift [ord::microns_to_dbu 1.08]
+set straps 0
+set cuts 0
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "atn_tile"} continue
+  set box [$tile getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set reference ""
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] || [$sbox getTechLayer] ne $m7 || [$sbox getWireShapeType] ne "STRIPE"} continue
+    if {[$sbox yMax] < [$box yMin] || [$sbox yMin] > [$box yMax]} continue
+    set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    if {$reference eq "" || abs($x - $centre) < abs($reference_x - $centre)} {
+      set reference $sbox
+      set reference_x $x
+    }
+  }
+  if {$reference eq "" || abs($reference_x - $centre) != [ord::microns_to_dbu 4.32]} {
+    error "unit: no VDD strap 4.32 um from [$tile getName]'s centre line"
+  }
+  set y0 [$reference yMin]
+  set y1 [$reference yMax]
+  set copies {}
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia]} {
+      lassign [$sbox getViaXY] x y
+    } else {
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+    }
+    if {$x == $reference_x && $y >= $y0 && $y <= $y1} {
+      lappend copies $sbox
+    }
+  }
+  foreach new_x [list [expr {$centre - $shift}] [expr {$centre + $shift}]] {
+    set dx [expr {$new_x - $reference_x}]
+    foreach sbox $copies {
+      set type [$sbox getWireShapeType]
+      if {[$sbox isVia]} {
+        lassign [$sbox getViaXY] x y
+        odb::dbSBox_create $swire [$sbox getBlockVia] [expr {$x + $dx}] $y $type
+        incr cuts
+      } else {
+        odb::dbSBox_create $swire [$sbox getTechLayer] [expr {[$sbox xMin] + $dx}] [$sbox yMin] \
+          [expr {[$sbox xMax] + $dx}] [$sbox yMax] $type
+      }
+    }
+    incr straps
+  }
+}
+if {$straps != 16} {
+  error "unit: $straps VDD straps added over the tiles, not 16"
+}
+puts "unit: $straps VDD straps added over the tiles, $cuts via arrays"
+
 unit_write_stage 5_pdn.odb

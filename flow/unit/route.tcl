@@ -1,6 +1,8 @@
 # atn_unit detailed route
 
 source flow/unit/corners.tcl
+source flow/unit/clock.tcl
+source flow/unit/reroute.tcl
 read_db $unit_build/9_groute.odb
 read_unit_corners
 set ::clock_tree_built 1
@@ -8,6 +10,10 @@ unit_corner_setup
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $unit_build/reports
+
+# The stage times the tiles on their sign-off views (the make file sets
+# UNIT_TILE_LIB), which carry no port loads, since the extraction below
+# carries the unit's own wires.
 
 # route inside the global guides, M2 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -33,80 +39,168 @@ read_spef -corner fast $unit_build/10_route_first.spef
 report_unit_timing 10_route_first
 report_check_types -max_slew -max_capacitance -violators
 
-# Note every cell's master and place, so that the nets of what repair adds,
-# resizes or moves can be routed again.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Every change below happens inside one incremental global route, so that
+# the global router routes again each net whose pins change, and the second
+# detailed route runs in this session: in runs r16 and r17 a route of the
+# same kind of change, started from the saved database in a session of its
+# own, stopped twice on a pin that the router no longer reached (DRT-1231),
+# while this stage's second route of 2,745 changed nets ended clean (r14).
+global_route -start_incremental
+
+# 1. The tiles' clock. The global-route stage balances the tiles' taps against
+#    the registers on global routes, and after detailed routing the tiles came
+#    40 to 64 ps after the registers (run r14, averaged over SS and FF). That
+#    lateness raised the hold that the tiles' bc_ inputs need (FF hold -37.2
+#    ps on r14's route with the sign-off views, run r17) and the
+#    clock-to-output of their test_scan_out ports. Here the global-route
+#    stage's delay buffers come out, and the registers' tree gets buffers
+#    ahead of its root while the tiles still come more than 6 ps after them.
+#    On r14's route this took FF hold to +2.3 ps before any hold buffer (r17).
+read_tile_trees
+set registers [core_registers]
+measure_registers $registers
+foreach row {0 1 2 3} {
+  puts [format "unit: tap %d, tiles %.1f ps before the registers on the extraction" $row [tile_gap $row]]
 }
 
-# Repair on the extracted wires. Slews and loads keep a fifth in hand and
-# setup 10 ps, because the second route changes some wires again. Hold is
-# repaired to zero first and then to 8 ps, which covers the 4 to 6 ps that
-# flat timing reads worse than the unit alone. In one pass to 15 ps, repair
-# spent its 5% buffer cap above zero and left -6.1 ps at FF (run r13).
-# Hold buffers go only where setup keeps 30 ps beyond the hold fix: in r13,
-# with no estimate for the nets that repair added, two hold buffers on
-# prob_ready read as 56 ps with a 0.5 fF net, got a 39 um wire in the second
-# route and left setup at -17.8 ps into prob_data.
-global_route -start_incremental
+# Average of the SS and FF delay from a cell's input to its output
+proc cell_delay {inst} {
+  set total 0.0
+  foreach corner {slow fast} {
+    set total [expr {$total + [clock_arrival [get_pins $inst/Y] $corner] - [clock_arrival [get_pins $inst/A] $corner]}]
+  }
+  return [expr {$total / 2.0}]
+}
+
+# Each row's chain of global-route delay buffers and what it adds
+set chains {}
+foreach row {0 1 2 3} {
+  set chain {}
+  set delay 0.0
+  foreach inst [$block getInsts] {
+    if {[string match clk_core_tile_delay${row}_groute* [$inst getName]]} {
+      lappend chain $inst
+      set delay [expr {$delay + [cell_delay [$inst getName]]}]
+    }
+  }
+  dict set chains $row $chain
+  set gap_after($row) [expr {[tile_gap $row] + $delay}]
+  puts [format "unit: tap %d, %d global-route delay buffers of %.1f ps; tiles %.1f ps before the registers without them" \
+    $row [llength $chain] $delay $gap_after($row)]
+}
+
+# Buffers ahead of the registers' tree, at the delay of the first one there,
+# while the latest row would still come more than 6 ps after the registers
+set register_delays [lsort [lmap inst [$block getInsts] {
+  expr {[string match clk_core_register_delay* [$inst getName]] ? [$inst getName] : [continue]}}]]
+if {![llength $register_delays]} {
+  error "unit: no buffer ahead of the registers' tree"
+}
+set register_step [cell_delay [lindex $register_delays 0]]
+set register_added 0
+while {$register_added < 4} {
+  set late [tcl::mathfunc::min {*}[lmap row {0 1 2 3} {expr {$gap_after($row) + $register_added * $register_step}}]]
+  if {$late >= -6.0} break
+  incr register_added
+}
+puts [format "unit: %d buffers of %.1f ps to go ahead of the registers' tree" $register_added $register_step]
+
+# Take the delay buffers out: each buffer's loads move to its input net.
+set changed_nets {}
+set extracted_nets {}
+foreach row {0 1 2 3} {
+  foreach inst [dict get $chains $row] {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    dict set changed_nets [$input getName] 1
+    dict unset changed_nets [$output getName]
+    dict unset extracted_nets [$output getName]
+    dict set extracted_nets [$input getName] 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# Put the registers' buffers on the clock port, ahead of the first one there.
+set port_net [[$block findBTerm clk_core] getNet]
+set first ""
+foreach iterm [$port_net getITerms] {
+  if {[string match clk_core_register_delay* [[$iterm getInst] getName]]} {
+    set first [$iterm getInst]
+  }
+}
+if {$register_added > 0 && $first eq ""} {
+  error "unit: no register delay buffer on the clock port"
+}
+set clock_buffers {}
+for {set added 0} {$added < $register_added} {incr added} {
+  set name clk_core_register_delay_route$added
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set input [$first findITerm A]
+  $input disconnect
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  $buffer setLocation {*}[$first getLocation]
+  $buffer setPlacementStatus PLACED
+  dict set changed_nets [$port_net getName] 1
+  dict set extracted_nets [$port_net getName] 1
+  dict set changed_nets $name 1
+  lappend clock_buffers $name
+  set first $buffer
+}
+
+# Time the changed nets on placement estimates and every other net on the
+# extraction: estimate everything, then read the extraction without the
+# changed nets.
+set dropped [spef_without $unit_build/10_route_first.spef $unit_build/10_route_kept.spef $extracted_nets]
+if {$dropped != [dict size $extracted_nets]} {
+  error "unit: [dict size $extracted_nets] extracted nets changed, but $dropped of them were found in the extraction"
+}
+puts "unit: [dict keys $extracted_nets] timed on placement estimates"
+estimate_parasitics -placement
+read_spef -corner slow $unit_build/10_route_kept.spef
+read_spef -corner fast $unit_build/10_route_kept.spef
+measure_registers $registers
+foreach row {0 1 2 3} {
+  puts [format "unit: tap %d, tiles %.1f ps before the registers after the change" $row [tile_gap $row]]
+}
+report_unit_timing 10_route_clock
+
+# 2. Repair on the extraction. Slews and loads keep a fifth in hand and setup
+#    10 ps, because the second route changes some wires again. Hold is
+#    repaired to zero first and then to 10 ps, which covers the 4 to 6 ps that
+#    flat timing reads worse than the unit alone and the second route's
+#    changes. In one pass to 15 ps, repair spent its buffer cap above zero and
+#    left -6.1 ps at FF (run r13). Hold buffers go only where setup keeps 30
+#    ps beyond the hold fix: in r13, with no estimate for the nets that repair
+#    added, two hold buffers on prob_ready read as 56 ps with a 0.5 fF net,
+#    got a 39 um wire in the second route and left setup at -17.8 ps into
+#    prob_data.
+set before [note_cells]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 200 -skip_last_gasp -verbose
-foreach margin {0 8} {
+foreach margin {0 10} {
   if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 30 -max_buffer_percent 10 -verbose} message]} {
     puts "unit: hold repair to $margin ps stopped: $message"
   }
 }
-
 report_unit_timing 10_route_repaired
 
-# Legalize the new and resized cells only. Every other cell is locked, so that
-# its wires stay valid.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Take the wires off every net of a changed or moved cell, route them globally
-# and then in detail.
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "unit: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
+# Legalize what changed, take the wires off every net that changed, and route
+# those nets globally and then in detail.
+set changed [legalize_changed $before $clock_buffers]
+set nets [unroute_changed $before [dict keys $changed_nets]]
+puts "unit: [llength $changed] cells added, resized or moved, $nets nets to route again"
 global_route -end_incremental -congestion_report_file $unit_build/reports/10_route_repair_congestion.rpt
-set route_start [clock seconds]
-detailed_route -output_drc $unit_build/reports/10_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-puts "unit: second detailed route took [expr {[clock seconds] - $route_start}] s"
-
-# count what the router left
-set file [open $unit_build/reports/10_route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $file]]
-close $file
-puts "unit: $violations violations left"
+set violations [route_changed second $unit_build/reports/10_route_drc.rpt]
 
 # Keep a failed route apart, so that make never takes it for the stage's result.
 if {$violations} {
