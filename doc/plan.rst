@@ -519,12 +519,13 @@ The tile's abstract LEF and its Liberty views are written for each corner in a
 session of its own, from the functional constraints without their driving
 cell. The placed tile's views have an ideal clock and estimated wires and
 serve only the unit's early checks. The routed tile gives two sets. The routed
-views keep the tile's port loads, and the unit's stages up to routing ran on
-them. The sign-off views leave the loads out as well, because
-``write_timing_model`` adds an input's load to its pin capacitance and an
-output's load to its arcs, while the unit's extraction already carries those
-wires. The unit's change stage, fill, views and sign-off, and the hand-off,
-take the sign-off views.
+views keep the tile's port loads, and the unit's stages up to global routing
+run on them, where the unit's wires are estimates. The sign-off views leave the
+loads out as well, because ``write_timing_model`` adds an input's load to its
+pin capacitance and an output's load to its arcs, while the unit's extraction
+already carries those wires. The unit's route stage (from its first route's
+extraction on), change stage, fill, views and sign-off, and the hand-off, take
+the sign-off views.
 
 Unit floorplan
 --------------

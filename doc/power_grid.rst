@@ -84,19 +84,19 @@ column sees its landings at the same places as the west column. The width of
 between M2 and M7, so that M3 to M6 stay free for the wiring between the spine
 and the tile edges. Its rails reach M7 through a via stack at each crossing.
 
-The change stage (``flow/unit/eco.tcl``) adds two VDD straps over each tile,
-1.08 um either side of its centre line (x = 47.52 and 49.68 um in the tile's
-frame), each a copy of the tile grid's VDD strap nearest the centre line with
-its V6 and V7 arrays. Sign-off's solver feeds a tile's whole current into the
-middle of each M6 supply pin, on the centre line, where a VSS strap lands.
-Without these straps the VDD pin node lay 4.32 um of minimum-width M6 from its
-nearest landings, and that length made up most of r14's 1.80% (section Drop
-at the tile pins). No signal wire of the unit runs on M7 within 1.4 um of a
-tile's centre line, so the straps are added on the routed database. The
-tile's own run is fed at the regular landings only, so its drop figure is an
-upper bound. No run has yet taken the stage through its detailed route (r16
-and r17 stopped there), so sign-off has not measured the drop with these
-straps, and the figures below are r14's.
+The grid stage (``flow/unit/pdn.tcl``, from commit 9460006) adds two VDD
+straps over each tile, 1.08 um either side of its centre line (x = 47.52 and
+49.68 um in the tile's frame), each a copy of the tile grid's VDD strap
+nearest the centre line with its V6 and V7 arrays, since pdngen places a
+macro grid's straps at one pitch only. Sign-off's solver feeds a tile's whole
+current into the middle of each M6 supply pin, on the centre line, where a
+VSS strap lands. Without these straps the VDD pin node lay 4.32 um of
+minimum-width M6 from its nearest landings, and that length made up most of
+r14's 1.80% (section Drop at the tile pins). Until commit 9460006 the change
+stage added them on the routed database, and no run took that stage through
+its detailed route (r16 and r17 stopped there). The tile's own run is fed at
+the regular landings only, so its drop figure is an upper bound. The figures
+below are r14's, without these straps, until a run with them is recorded.
 
 =======================  ====================================================
 Connection               Vias
