@@ -182,3 +182,12 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - 0
      - 5,868 cell area, 9,448 die
+   * - r19
+     - tile
+     - rebuilt from an empty build; sign-off and release runs (PASS)
+     - 0 (+112.7 slack)
+     - 0
+     - +15.4 (FF)
+     - 0
+     - 0
+     - 5,867.7 cell area, 9,447.8 die
