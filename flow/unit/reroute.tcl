@@ -119,31 +119,35 @@ proc route_changed {label drc_report} {
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
       error "unit: $label detailed route failed: $message"
     }
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} $text]
-    if {![llength $pins]} {
+    set named [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} $text]
+    if {![llength $named]} {
       error "unit: $label detailed route stopped with DRT-1231, and the router named no pin"
     }
-    set pin [lindex $pins end]
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "unit: DRT-1231 names $pin, whose cell is not in the database"
-    }
+    # Every pin that the router named, since its threads can each name one
+    # before it stops (run r20: two SE pins of scan flops).
     set taken 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
+    foreach {line pin} $named {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
       }
+      if {$inst eq "NULL"} {
+        error "unit: DRT-1231 names $pin, whose cell is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr taken
+        }
+      }
+      puts "unit: DRT-1231 on $pin, wires taken off the nets of [$inst getName]"
     }
     if {!$taken} {
-      error "unit: DRT-1231 on $pin, whose nets have no wire to take off"
+      error "unit: DRT-1231 on [join [lmap {line pin} $named {set pin}] {, }], whose nets have no wire to take off"
     }
-    puts "unit: DRT-1231 on $pin, wires taken off $taken nets of [$inst getName], routing again"
+    puts "unit: wires taken off $taken nets, routing again"
   }
   set file [open $drc_report]
   set violations [regexp -all -line {^violation type} [read $file]]
