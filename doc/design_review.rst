@@ -216,12 +216,14 @@ run that covers it. Bench runs are named by their plusargs in
        register paths over the 25 ps budget, hold misses at the tiles'
        broadcast inputs and flat timing's misses.
      - high
-     - The change stage takes the global-route delay buffers out and balances
-       the tiles against the registers on the route's own extraction, with
-       buffers ahead of the registers' tree. Open: the stage's route does not
-       yet complete (row 25).
-     - runs r16 and r17 (tiles 1.6 to 9.8 ps before the registers on the
-       extraction; no routed result, open)
+     - The route stage takes the global-route delay buffers out and balances
+       the tiles against the registers on its first route's extraction, with
+       buffers ahead of the registers' tree, before its second route (commit
+       9460006; the change stage did it in r16 and r17).
+     - run r20: routed, tiles 0.1 to 14.4 ps before the registers on the
+       second route's extraction (r14: 40 to 64 ps after them), FF hold
+       -7.35 ps on 228 endpoints in sign-off (r14: -37.6 ps on 1,445); the
+       change stage's repair of the rest has not routed (row 25, open)
    * - 23
      - The tile's views counted its port loads twice at the unit:
        ``write_timing_model`` put the 20 fF input budget into each ``bc_``
@@ -231,9 +233,12 @@ run that covers it. Bench runs are named by their plusargs in
        them and -37.2 ps without, against -41.6 ps flat.
      - high
      - The tile writes sign-off views without port loads, which the unit's
-       change stage, fill, views, sign-off and hand-off take. The stages up
-       to routing keep the routed views on which r14 was built.
-     - run r17 (on the extraction; no routed result, open)
+       route stage (from its first route's extraction on), change stage,
+       fill, views, sign-off and hand-off take. The stages up to global
+       routing keep the routed views.
+     - run r20: the route stage's repair on the sign-off views; sign-off on
+       its database reads the same FF hold as the stage (-7.35 against
+       -7.4 ps), open with row 22
    * - 24
      - Sign-off feeds a tile's current into the middle of each M6 supply pin,
        where a VSS strap lands. The VDD node lay 4.32 um of minimum-width M6
@@ -241,8 +246,11 @@ run that covers it. Bench runs are named by their plusargs in
        0.48% at the landings.
      - high
      - Two VDD M7 straps 1.08 um either side of each tile's centre line,
-       added by the change stage.
-     - runs r16 and r17 (added; not yet measured by sign-off, open)
+       added by the grid stage (commit 9460006; by the change stage in r16
+       and r17).
+     - run r20: VDD drop 0.821% against the unit's 1.4% share (r14: 1.80%),
+       sum with the tile 1.381% at peak load (``--only power,ir`` on the
+       route stage's database, finished outside the flow)
    * - 25
      - A routing pass after the change stage's edits failed twice: the
        incremental route stopped with DRT-1231 on a scan flop's SE pin that
@@ -250,8 +258,11 @@ run that covers it. Bench runs are named by their plusargs in
        M1 and M2 spacing violations at clock gate outputs, whose nets carry
        the tree's non-default rule (r17).
      - high
-     - Open: move the balance and the repair into the route stage ahead of
-       its second route, which routed 2,745 changed nets clean in r14. A
-       trial that took up the stuck flop's nets before the route, without
-       the slew repair, routed clean in 4,722 s (r17's record).
-     - runs r16 and r17 (open)
+     - The balance and the repair moved into the route stage ahead of its
+       second route (commit 9460006), which routed 1,124 changed nets clean
+       in r20. The change stage still routes from the saved database, and in
+       r20 it stopped with DRT-1231 on two SE pins (one the flop of r16 and
+       r17); since commit d7ee950 it takes up the nets of every named cell
+       and routes again. A trial that took up the stuck flop's nets before
+       the route routed clean in 4,722 s (r17's record).
+     - runs r16, r17 and r20 (open: no change stage route has ended)

@@ -95,8 +95,17 @@ minimum-width M6 from its nearest landings, and that length made up most of
 r14's 1.80% (section Drop at the tile pins). Until commit 9460006 the change
 stage added them on the routed database, and no run took that stage through
 its detailed route (r16 and r17 stopped there). The tile's own run is fed at
-the regular landings only, so its drop figure is an upper bound. The figures
-below are r14's, without these straps, until a run with them is recorded.
+the regular landings only, so its drop figure is an upper bound.
+
+Run r20 measured the drop with these straps on the route stage's database
+(``10_route.odb`` with the change stage's renames and the fill stage, run
+outside the flow in a scratch folder; ``signoff run --only power,ir`` at
+commit d7ee950), at 113.74 mW: VDD 0.821% (5.17 mV, at ``u_tile0``'s pin
+node, 48.6 and 359.504 um) and VSS 0.770% (4.85 mV, at a leaf clock buffer
+of the registers' tree), against the unit's 1.4% share. With r19's tile
+drop, ``scripts/ir_sum.py`` gives a worst sum of 1.381% on VDD against 2.4%
+at peak load and 1.727% against 3.0% at 1.25 times, and 1.189% and 1.486%
+on VSS. The maps and tables below are still r14's, without these straps.
 
 =======================  ====================================================
 Connection               Vias

@@ -191,3 +191,13 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - 0
      - 5,867.7 cell area, 9,447.8 die
+   * - r20
+     - unit
+     - rebuilt from an empty build; route stage clean, change stage's route
+       stopped on DRT-1231
+     - +36.8 (SS, sign-off on the route stage)
+     - 0
+     - -7.35 (FF)
+     - 0
+     - 0 (route stage)
+     - \-

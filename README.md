@@ -9,42 +9,53 @@ one 2048x39 position SRAM) sends BF16 probabilities, running maxima and final
 sums to the P·V matrix engine. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
-![Routed tile](runs/r12_tile_routed.png)
-![Routed unit](runs/r14_unit_routed.png)
+![Routed tile (r19)](runs/r19_tile_routed.png)
+![Routed unit after its route stage (r20)](runs/r20_unit_routed.png)
 
 ## Status
 
 The design is not signed off. The tile passes its whole sign-off run at
-peak load (r12, SIGNOFF PASS) and its release run (r15, and again at commit
-f3855cc in r18, `signoff run --release`, SIGNOFF PASS), and
-`make signoff-tile` from a clean clone rebuilt the same database and views
-(r15). The unit's latest whole sign-off run is r14 (SIGNOFF FAIL): 26 checks
+peak load (r12, SIGNOFF PASS) and its release run (r15, r18, and r19,
+`signoff run --release`, SIGNOFF PASS). In r19 the tile was built again
+from synthesis in an empty build folder at commit 9460006 and gave r12's
+figures; its release run ran at commit 51a70cc. The unit's latest whole
+sign-off run is r14 (SIGNOFF FAIL, unit flow of commit 79faab4): 26 checks
 pass, DRC, LVS, slews, power, equivalence, gate-level simulation and the
-function checks among them.
+function checks among them. The build folder of r14 no longer exists.
 
 Since r14 the tile also writes sign-off views without its port loads
 (commit 4d6d4aa). The views that r14 was built and signed off on counted the
 tile's 20 fF input budget in each `bc_` pin and its 40 fF output load in its
 arcs, on top of the unit's extracted wires, so they read the unit's hold on
 the tiles' inputs about 32 ps too good and its setup on the tiles' outputs
-about 36 ps too bad. The unit's sign-off now reads the sign-off views. On
-r14's database `signoff run --only slack` then gives setup +16.2 ps and
-hold -37.6 ps at FF (1,445 endpoints), -28.7 ps at TT and -19.4 ps at SS,
-all into the tiles' broadcast inputs, because the tiles are clocked 40 to
-64 ps after the unit's registers. Flat timing read -41.6 ps on the same
-database. These misses stand in `signoff/pending` with r14's VDD drop
-(1.80% against the unit's 1.4% share), so `signoff run` reads OPEN, not
-PASS.
+about 36 ps too bad. On r14's database with the sign-off views
+`signoff run --only slack` gave hold -37.6 ps at FF, because the tiles were
+clocked 40 to 64 ps after the unit's registers.
 
-The change stage (`flow/unit/eco.tcl`, commits 613d8a4 and d979c0d)
-balances the tiles against the registers on the route's extraction (1.6 to
-9.8 ps, r16 and r17), adds two VDD straps beside each tile's centre line,
-where sign-off feeds the tile's current, and repairs hold to 10 ps. Its
-route has not yet completed: the incremental route stopped with DRT-1231
-in r16 and r17, and r17's full route from the guides left 662 M1 and M2
-spacing violations at clock gate outputs. `make unit-eco` at this commit
-therefore stops with an error, and the unit's final database, GDS and
-views in a build are r14's, from the unit flow of commit 79faab4.
+Run r20 built the unit again from synthesis with the flow of commit
+9460006: the VDD straps beside each tile's centre line are part of the grid
+stage, and the route stage balances the tiles' clock against the registers
+and repairs slews, setup and hold on its first route's extraction, on the
+tiles' sign-off views, before its second route in the same session. The
+route stage ended with no violation (9,118 s on 12 threads). On its
+database, finished outside the flow (the change stage's renames and the
+fill stage, in a scratch folder), signoff reads:
+
+- setup +36.8 ps at SS, and hold -7.35 ps at FF on 228 endpoints, from the
+  broadcast registers of row 2 into `u_tile2` and `u_tile6`
+  (`signoff run --only slack`); r14 read -37.6 ps on 1,445;
+- VDD drop 0.821% and VSS 0.770% against the unit's 1.4% share
+  (`--only power,ir`; r14: 1.80% on VDD), 113.74 mW; with the tile's r19
+  drop, `ir-sum` gives 1.381% on VDD against 2.4% at peak load and 1.727%
+  against 3.0% at 1.25 times.
+
+The change stage repaired that hold on the extraction (+10.0 ps at FF, 840
+hold buffers), but its detailed route, in a session started from the saved
+database, stopped with DRT-1231 on two scan flops' SE pins. Commit d7ee950
+takes up the nets of every pin that the router names before it routes
+again; that retry had not ended when this checkout's figures were written,
+so the unit has no final database, GDS or sign-off run from r20
+(`runs/r20_unit_route.rst`).
 
 The RTL is frozen at commit 50c9a56, the last commit that changed `rtl/`.
 A later RTL change needs a reason from a report, a review or a failing test,
@@ -53,9 +64,9 @@ given in its commit message.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, tile | 1111 ps at SS, 5% OCV, 33 ps uncertainty | +112.7 ps worst slack, routed and extracted, signoff | r12, r15, r18 |
-| core clock, unit | as above | +16.2 ps at SS on the sign-off views (r14's database, `--only slack`); -10.3 ps on the routed views (r14's whole run); -52.4 ps flat (`flat-timing`, `prob_ready`) | r14 |
+| core clock, unit | as above | +36.8 ps at SS (r20's route stage, `--only slack`); r14: +16.2 ps on the sign-off views, -52.4 ps flat (`flat-timing`, `prob_ready`) | r20, r14 |
 | hold, tile | 8 ps uncertainty, SS and FF | +15.4 ps (FF), signoff | r12, r15, r18 |
-| hold, unit | as above | -37.6 ps at FF on 1,445 tile inputs on the sign-off views (`--only slack`); -5.5 ps on the routed views (r14's whole run); -41.6 ps flat at FF | r14 |
+| hold, unit | as above | -7.35 ps at FF on 228 tile inputs (r20's route stage, `--only slack`; the change stage's repair did not route); r14: -37.6 ps on the sign-off views, -41.6 ps flat at FF | r20, r14 |
 | slew, unit | 0.32 ns (SDC) | no pin over, signoff | r14 |
 | launch to capture clock, unit | at most 25 ps on every register path at SS after routing | 2,707 of 16,249 paths over, worst 77.5 ps (`clock-report`, sign-off extraction) | r14 |
 | key interval | at most 8.0 cycles | 8.0 (workload and every-maximum-rising runs) | bench |
@@ -67,24 +78,26 @@ given in its commit message.
 | SLVT share | at most 35% of cells | 0% (LVT only), both final databases | r12, r14 |
 | power | peak-load workload at SS, SRAM at 4 mW | tile 11.58 mW over the key stream; unit 116.71 mW with its eight tiles | r12, r14 |
 | IR drop, tile | 1.0% tile share | worst rail 0.603% (3.80 mV) over the key stream | r12 |
-| IR drop, unit and sum | 1.4% unit, 2.4% in sum at peak load (3.0% at 1.25 times) | unit 1.80% on VDD (11.3 mV, u_tile4), 0.87% on VSS; sum 2.360% at peak load and 2.949% at 1.25 times (`ir-sum`) | r14 |
+| IR drop, unit and sum | 1.4% unit, 2.4% in sum at peak load (3.0% at 1.25 times) | unit 0.821% on VDD (5.17 mV, u_tile0), 0.770% on VSS; sum 1.381% at peak load and 1.727% at 1.25 times (`ir-sum`); r14, without the centre straps: 1.80% on VDD | r20 (route stage, `--only power,ir`), r14 |
 | DRC, LVS | no class beyond a stock block's | drc and lvs checks pass at both levels | r12, r14 |
 | die area | tile at most 9,450 um2, unit at most 99,650 um2 | 9,447.8 and 99,643.2 um2 | r12, r14 |
 
 The tile's figures come from the flow of commit 0d7fa15 with the landings
-and power window of commit 908241b; r15 rebuilt it at commit 8eec65c, and
-r18 ran its release run again at commit f3855cc. The unit's whole-run
-figures come from r14: the unit flow of commit 79faab4 (commit ec64ae5 only
-pins its thread counts), signed off and checked by the project's scripts in
-the checkout of commit a323d94. The unit's figures on the sign-off views
-come from `signoff run --only slack` on r14's database at commit f3855cc
-with this commit's `signoff/pending`. The key interval is from
-`signoff run --only bench` on the same RTL.
+and power window of commit 908241b; r15 rebuilt it at commit 8eec65c, r18
+ran its release run again at commit f3855cc, and r19 rebuilt it at commit
+9460006 with the same figures. The unit's figures marked r20 come from the
+route stage of commit 9460006 (`build/atn_unit/10_route.odb`, with the
+change stage's renames and the fill stage run on it outside the flow) and
+`signoff run --only slack` and `--only power,ir` at commit d7ee950. The
+unit's other figures come from r14: the unit flow of commit 79faab4, signed
+off and checked by the project's scripts in the checkout of commit a323d94.
+The key interval is from `signoff run --only bench` on the same RTL.
 
 Closed:
 
 - The tile: routed with no DRC violation, GDS, views, SIGNOFF PASS in its
-  whole sign-off run at peak load (r12) and in its release runs (r15, r18), with
+  whole sign-off run at peak load (r12) and in its release runs (r15, r18,
+  r19), with
   40 fF on its result and chain outputs and 20 fF on its broadcast inputs,
   gate-level simulation of the bench included. `make signoff-tile` from a
   clean clone gave the same database, netlist and views (r15).
@@ -111,34 +124,34 @@ Closed:
 
 Open, each listed in `signoff/pending` where signoff checks it:
 
-- Unit hold: -37.6 ps at FF on 1,445 tile broadcast inputs, -28.7 ps at TT
-  and -19.4 ps at SS, on r14's database with the tile's sign-off views. The
-  tiles are clocked 40 to 64 ps after the unit's registers. The change stage
-  balances them on the extraction (r16, r17), where FF hold then reads
-  +2.3 ps before repair and +10.0 ps after, but its route has not completed.
-- The change stage's route (`make unit-eco`): the incremental route stopped
-  with DRT-1231 on `u_collector/g_record[1].g_word[4].word_q[14]$_DFF_P_/SE`
-  in r16 and r17, and r17's full route from the guides left 662 M1 and M2
-  spacing violations at clock gate outputs (`runs/r17_unit_violations.png`).
-  The next step is to take the balance and the repair into the route stage,
-  ahead of its second route, and run the unit from its clock tree on the
-  sign-off views.
-- Unit VDD drop (r14): 1.80% at u_tile4's pin node against the unit's 1.4%
-  share. Every tile's pin node reads 1.7 to 1.8%, where the solver feeds a
-  tile's whole current 4.32 um of M6 strap from the landings; the spine's
-  cells read at most 0.987% (`doc/power_grid.rst`). The change stage adds
-  VDD straps 1.08 um from that node, which sign-off has not yet measured.
+- Unit hold: -7.35 ps at FF on 228 broadcast inputs of the row-2 tiles (r20's
+  route stage, `signoff run --only slack`). The route stage balanced the
+  tiles against the registers and repaired hold to +10.0 ps on its first
+  route's extraction, with the changed clock nets on placement estimates;
+  on the second route's extraction the tiles came 7 to 20 ps later than
+  that estimate. The change stage's repair (+10.0 ps on the extraction) has
+  not been routed.
+- The change stage's route (`make unit-eco`): in a session started from the
+  saved database, the detailed route stopped with DRT-1231 on scan flops'
+  SE pins that did not change, in r16, r17 and r20
+  (`u_collector/g_record[1].g_word[4].word_q[14]$_DFF_P_/SE` each time, and
+  `u_reg_file/score_scale_q[1]$_SDFFE_PN0P_/SE` in r20), after about
+  33 minutes. Since commit d7ee950 the stage takes up the nets of every
+  named cell and routes again, at most three times; no run has yet ended
+  that way.
 - Launch and capture clocks within 25 ps on every register path at SS after
-  routing: not met (r14: 2,707 paths over, worst 77.5 ps), from the tiles'
-  late clock.
-- Flat timing (`flat-timing`, r14): setup -52.4 ps at SS on `prob_ready`,
-  hold -26.0 ps at SS and -41.6 ps at FF into the tiles' broadcast
-  registers; both follow the tiles' late clock.
-- Hold buffers: 8,482 in r14, 2,692 of them on tile inputs and 4,042 on scan
-  stitches between registers on different clock leaves.
+  routing: last measured in r14 (2,707 paths over, worst 77.5 ps), from the
+  tiles' late clock; not measured on r20, which has no final database.
+- Flat timing (`flat-timing`): last run on r14 (setup -52.4 ps at SS on
+  `prob_ready`, hold -41.6 ps at FF into the tiles' broadcast registers,
+  both from the tiles' late clock); not run on r20.
+- Hold buffers: 6,229 in r20 before the change stage (5,330 from the tree
+  stage, which reached its buffer cap, 359 from global route, 540 from the
+  route stage); 8,482 in r14.
 - `make signoff` has not been run end to end from a clean checkout: the
-  tile's part was (r15); the unit's part takes about five hours, and at this
-  commit it stops at the change stage.
+  tile's part was (r15), and r19 and r20 built both levels from an empty
+  build folder up to the unit's change stage. The unit's part took 2 h 50 min
+  to the end of its route stage in r20.
 - Release 1.0 (`signoff run --release` at the unit, release notes, tag) waits
   for the unit's sign-off.
 - Mutants that survive: at the tile, the top leaf of the FP32 conversion's
@@ -151,7 +164,10 @@ Open, each listed in `signoff/pending` where signoff checks it:
   stuck at 1 also survives, which is always true at ROWS_PER_TILE = 1, so no
   test can catch it (r14, and r11 and CI at e83ba2f before).
 - A post-route change costs a full pass of the router: the route stage's
-  second detailed route took 5,490 s in r14 for 2,745 changed nets.
+  second detailed route took 3,745 s in r20 for 1,124 changed nets (12
+  threads) and 5,490 s in r14 for 2,745 (8 threads), and the first route
+  spends its last iterations on one thread with two violations left (about
+  12.6 minutes an iteration in r20).
 - Stuck-at fault coverage is not measured: fault-dft's ATPG did not finish
   its first batch of patterns on the tile's netlist within an hour.
 
