@@ -222,7 +222,7 @@ run that covers it. Bench runs are named by their plusargs in
        9460006; the change stage did it in r16 and r17).
      - run r20: routed, tiles 0.1 to 14.4 ps before the registers on the
        second route's extraction (r14: 40 to 64 ps after them), FF hold
-       -7.35 ps on 228 endpoints in sign-off (r14: -37.6 ps on 1,445); the
+       -7.27 ps on 223 endpoints in sign-off (r14: -37.6 ps on 1,445); the
        change stage's repair of the rest has not routed (row 25, open)
    * - 23
      - The tile's views counted its port loads twice at the unit:
@@ -237,7 +237,7 @@ run that covers it. Bench runs are named by their plusargs in
        fill, views, sign-off and hand-off take. The stages up to global
        routing keep the routed views.
      - run r20: the route stage's repair on the sign-off views; sign-off on
-       its database reads the same FF hold as the stage (-7.35 against
+       its database reads the same FF hold as the stage (-7.27 against
        -7.4 ps), open with row 22
    * - 24
      - Sign-off feeds a tile's current into the middle of each M6 supply pin,

@@ -197,7 +197,7 @@ and what followed. A dash means that the stage was not reached.
        stopped on DRT-1231
      - +36.8 (SS, sign-off on the route stage)
      - 0
-     - -7.35 (FF)
+     - -7.27 (FF)
      - 0
      - 0 (route stage)
      - \-

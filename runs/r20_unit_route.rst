@@ -102,7 +102,7 @@ at FF (26 slew buffers, 8 and 532 hold buffers); on the second route's
 extraction they came 0.1 to 14.4 ps early, so the estimate of the changed
 clock nets was 7 to 20 ps off, and FF hold read -7.4 ps again, from the
 broadcast registers of row 2 into ``u_tile2`` and ``u_tile6`` (228
-endpoints below zero).
+endpoints below zero in the change stage's repair).
 
 Two weaknesses of the route stage, seen in this run and left in its code,
 so that the run stays reproducible from the committed flow:
@@ -159,32 +159,38 @@ stage's renames (``unit: 1 cells renamed apart from the net of their name``:
 the route stage names its register buffer and that buffer's net alike) and
 the fill stage (``flow/unit/finish.tcl`` with ``UNIT_BUILD`` set to that
 folder), and signed off in part with a copy of ``signoff/atn_unit.toml``
-whose ``odb`` names it. This database is no result of the flow. Without the
-renames the power check had stopped in Yosys on that name clash::
+whose ``odb`` names it. This database is no result of the flow. A first
+slack run on the copy without the renames read hold -7.351 ps at FF on 228
+endpoints, and its power check stopped in Yosys on the name clash; with the
+renames (``<copy>`` below), at commit eb64189 with this commit's
+``signoff/pending``::
 
-   signoff run <copy>.toml --only slack -j 3          # commit d7ee950
+   signoff run <copy>.toml --only slack,ir,power -j 3
    OPEN  slack        37 of 39 items passed
-         fail hold/func/FF: -0.007351 ns (at least 0), u_broadcast/g_row[2].u_row/sin_n_q[8]$_DFF_P_/QN
-              to u_tile2/bc_sin[8]; 228 of 16578 endpoints miss, by 0.6996 ns in all
-         fail hold/shift/FF: the same; 228 of 15549 endpoints miss
-   figures: period_ns=1.111 setup_slack_ns=0.036833 hold_slack_ns=-0.007351
-
-   signoff run <copy>.toml --only power,ir -j 3
+         fail hold/func/FF: -0.007268 ns (at least 0), u_broadcast/g_row[2].u_row/sin_n_q[8]$_DFF_P_/QN
+              to u_tile2/bc_sin[8]; 223 of 16578 endpoints miss, by 0.6808 ns in all [open: ...]
+         fail hold/shift/FF: the same; 223 of 15549 endpoints miss
    PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=113.74 period_ns=1.111 setup_slack_ns=0.036827 hold_slack_ns=-0.007268
+   SIGNOFF PARTIAL atn_unit (not signed off): 2 passed; open: slack
+
    ir    drop/VDD: 0.82111 % (at most 1.4), 5.17 mV at u_tile0 (48.6, 359.504)
          drop/VSS: 0.76968 % (at most 1.4), 4.85 mV at clkbuf_leaf_169_clk_core_regs (119.718, 399.33)
-   figures: power_mw=113.74
 
    python3 scripts/ir_sum.py --tile build/signoff/atn_tile --unit <that run>
    ir_sum: VDD: worst sum 1.381% against 2.4% at peak load, 1.727% against 3.0% at 1.25 times peak load
    ir_sum: VSS: worst sum 1.189% against 2.4% at peak load, 1.486% against 3.0% at 1.25 times peak load
    IR PASS
 
-The ir check failed only on the pending row of r14's drop, which nothing
-failed under any more; that row left ``signoff/pending``, and the hold row
+The drop figures are the same in an earlier ``--only power,ir`` run on the
+same copy at commit d7ee950, whose ir check failed only on the pending row
+of r14's drop, which nothing failed under any more; that row left
+``signoff/pending``, and the hold row
 now states r20's figures. The straps took the VDD drop from r14's 1.80% to
 0.821%. Sign-off's FF hold equals the flow's own figure on the same
-extraction (-7.35 against -7.4 ps).
+extraction (-7.27 against -7.3 ps, ``final: fast ... hold worst slack
+-7.3 ps`` in the fill stage's log).
 
 Not run in r20: the unit's whole sign-off, the project's scripts on a final
 database, its GDS and views.

@@ -41,7 +41,7 @@ route stage ended with no violation (9,118 s on 12 threads). On its
 database, finished outside the flow (the change stage's renames and the
 fill stage, in a scratch folder), signoff reads:
 
-- setup +36.8 ps at SS, and hold -7.35 ps at FF on 228 endpoints, from the
+- setup +36.8 ps at SS, and hold -7.27 ps at FF on 223 endpoints, from the
   broadcast registers of row 2 into `u_tile2` and `u_tile6`
   (`signoff run --only slack`); r14 read -37.6 ps on 1,445;
 - VDD drop 0.821% and VSS 0.770% against the unit's 1.4% share
@@ -66,7 +66,7 @@ given in its commit message.
 | core clock, tile | 1111 ps at SS, 5% OCV, 33 ps uncertainty | +112.7 ps worst slack, routed and extracted, signoff | r12, r15, r18 |
 | core clock, unit | as above | +36.8 ps at SS (r20's route stage, `--only slack`); r14: +16.2 ps on the sign-off views, -52.4 ps flat (`flat-timing`, `prob_ready`) | r20, r14 |
 | hold, tile | 8 ps uncertainty, SS and FF | +15.4 ps (FF), signoff | r12, r15, r18 |
-| hold, unit | as above | -7.35 ps at FF on 228 tile inputs (r20's route stage, `--only slack`; the change stage's repair did not route); r14: -37.6 ps on the sign-off views, -41.6 ps flat at FF | r20, r14 |
+| hold, unit | as above | -7.27 ps at FF on 223 tile inputs (r20's route stage, `--only slack`; the change stage's repair did not route); r14: -37.6 ps on the sign-off views, -41.6 ps flat at FF | r20, r14 |
 | slew, unit | 0.32 ns (SDC) | no pin over, signoff | r14 |
 | launch to capture clock, unit | at most 25 ps on every register path at SS after routing | 2,707 of 16,249 paths over, worst 77.5 ps (`clock-report`, sign-off extraction) | r14 |
 | key interval | at most 8.0 cycles | 8.0 (workload and every-maximum-rising runs) | bench |
@@ -124,7 +124,7 @@ Closed:
 
 Open, each listed in `signoff/pending` where signoff checks it:
 
-- Unit hold: -7.35 ps at FF on 228 broadcast inputs of the row-2 tiles (r20's
+- Unit hold: -7.27 ps at FF on 223 broadcast inputs of the row-2 tiles (r20's
   route stage, `signoff run --only slack`). The route stage balanced the
   tiles against the registers and repaired hold to +10.0 ps on its first
   route's extraction, with the changed clock nets on placement estimates;
@@ -189,9 +189,9 @@ make ci
 This runs both levels' function checks with mutants, the model check and the
 project's own checks, the tile's flow through placement with its floorplan
 check and scan flush, and the early sign-off run of both levels. `.ci/run`
-calls it with 4 make jobs on 12 cores or more (2 below), and took 608 s
-on a clean clone with an empty HOME at commit b603ab1 on 15 cores, beside
-an 8-thread route of the unit. It ends by naming each failed recipe.
+calls it with 4 make jobs on 12 cores or more (2 below), and took 743 s
+on a clean clone with an empty HOME at commit eb64189 on 15 cores, beside
+a 12-thread route of the unit. It ends by naming each failed recipe.
 
 ## Make targets
 
