@@ -283,7 +283,13 @@ simulation in Icarus in which no control output is unknown after reset.
 Open items and limits
 ---------------------
 
-These stand open at run r14:
+These stand open at run r14. Run r20 rebuilt the unit with the flow of
+commit 9460006 up to its route stage; on that stage's database (finished
+outside the flow, ``runs/r20_unit_route.rst``) signoff reads setup +36.8 ps
+at SS, hold -7.27 ps at FF on 223 broadcast inputs of the row-2 tiles, and a
+VDD drop of 0.821% (sum with the tile 1.381% at peak load). The change
+stage that repairs that hold had not finished its route, so the unit has no
+final database from r20 and the table above stays r14's.
 
 - Unit output setup misses by 10.3 ps at SS on two scan outputs, from a
   tile's chain end (506.6 ps after its clock pin) through the spine to the
