@@ -192,5 +192,29 @@ now states r20's figures. The straps took the VDD drop from r14's 1.80% to
 extraction (-7.27 against -7.3 ps, ``final: fast ... hold worst slack
 -7.3 ps`` in the fill stage's log).
 
-Not run in r20: the unit's whole sign-off, the project's scripts on a final
-database, its GDS and views.
+``scripts/clock_report.tcl`` on the same copy, with that run's SS and FF
+extractions (``CLOCK_DB``, ``CLOCK_SPEF_SS`` and ``CLOCK_SPEF_FF`` set to
+them)::
+
+   class             sinks   SS min  SS mean   SS max   FF min  FF mean   FF max
+   clk_core free      3228    475.8    491.1    516.5    287.9    298.8    315.4
+   clk_core gated     3990    452.2    479.2    500.2    272.5    290.6    310.2
+   clk_core sram         1    523.0    523.0    523.0    321.6    321.6    321.6
+   clk_core tile         8    432.0    470.1    506.1    271.4    299.2    325.2
+   slow   hold     16245     1421     50.6      7.9   u_broadcast/g_row[1].u_row/data_n_q[29]$_DFF_P_/QN
+                                                       -> u_reg_file/g_inv_freq[5].copy_n_q[29]$_DFF_P_/SI
+   Hold buffers by the endpoint that they serve (6036 in all)
+     data input, free 638; data input, gated 1227; scan input, free 943;
+     scan input, gated 3015; tile input 213
+   clock_report: FAIL, launch and capture differ by more than 25.0 ps on some path at SS
+
+The tiles' registers now arrive at 470.1 ps on average at SS against 491.1
+ps for the unit's free registers and 479.2 ps for its gated ones (r14:
+521.4, 469.7 and 460.8 ps). Paths over the 25 ps budget fell from 2,707 to
+1,421 and the worst from 77.5 to 50.6 ps; the worst are now scan stitches
+between the broadcast registers and the register file's gated copies, and
+hold buffers on tile inputs from 2,692 to 213. The change stage's hold
+buffers are not in these counts.
+
+Not run in r20: the unit's whole sign-off, the project's other scripts on a
+final database, its GDS and views.

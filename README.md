@@ -140,14 +140,17 @@ Open, each listed in `signoff/pending` where signoff checks it:
   named cell and routes again, at most three times; no run has yet ended
   that way.
 - Launch and capture clocks within 25 ps on every register path at SS after
-  routing: last measured in r14 (2,707 paths over, worst 77.5 ps), from the
-  tiles' late clock; not measured on r20, which has no final database.
+  routing: not met. On r20's route stage (`clock-report` on the copy that
+  signoff read), 1,421 of 16,245 paths are over, worst 50.6 ps, mostly scan
+  stitches between free and gated registers (r14: 2,707, worst 77.5 ps,
+  from the tiles' late clock).
 - Flat timing (`flat-timing`): last run on r14 (setup -52.4 ps at SS on
   `prob_ready`, hold -41.6 ps at FF into the tiles' broadcast registers,
   both from the tiles' late clock); not run on r20.
-- Hold buffers: 6,229 in r20 before the change stage (5,330 from the tree
-  stage, which reached its buffer cap, 359 from global route, 540 from the
-  route stage); 8,482 in r14.
+- Hold buffers: 6,036 on r20's route stage by `clock-report` (213 on tile
+  inputs, 3,958 on scan inputs), before the change stage's 840; the tree
+  stage's repair reached its buffer cap (5,330). r14: 8,482, 2,692 on tile
+  inputs.
 - `make signoff` has not been run end to end from a clean checkout: the
   tile's part was (r15), and r19 and r20 built both levels from an empty
   build folder up to the unit's change stage. The unit's part took 2 h 50 min
