@@ -68,7 +68,7 @@ given in its commit message.
 | hold, tile | 8 ps uncertainty, SS and FF | +15.4 ps (FF), signoff | r12, r15, r18 |
 | hold, unit | as above | -7.27 ps at FF on 223 tile inputs (r20's route stage, `--only slack`; the change stage's repair did not route); r14: -37.6 ps on the sign-off views, -41.6 ps flat at FF | r20, r14 |
 | slew, unit | 0.32 ns (SDC) | no pin over, signoff | r14 |
-| launch to capture clock, unit | at most 25 ps on every register path at SS after routing | 2,707 of 16,249 paths over, worst 77.5 ps (`clock-report`, sign-off extraction) | r14 |
+| launch to capture clock, unit | at most 25 ps on every register path at SS after routing | 1,421 of 16,245 paths over, worst 50.6 ps (`clock-report`, sign-off extraction of r20's route stage); r14: 2,707, worst 77.5 ps | r20, r14 |
 | key interval | at most 8.0 cycles | 8.0 (workload and every-maximum-rising runs) | bench |
 | fixed latencies | cos/sin within 11 cycles, probability within 14 | 11 and 14 cycles at every tile port (RTL) | `latency-test` |
 | tile cells | at most 52,000 (estimate 26,000) | 42,407 synthesized, 45,559 routed (taps and fill left out) | r12 |
