@@ -144,11 +144,20 @@ stage's stamp was renewed by hand and ``10_route.odb`` kept: the changed code
 runs only after a DRT-1231, which the route stage's log does not contain, so
 the route stage's result at commit d7ee950 is the same.
 
-The change stage was started again at commit d7ee950; it repeats the same
-repair and, on the same input, is expected to stop at the same point and
-then route again with both cells' nets taken up. A full route takes about as
-long as the route stage's second route, so the unit's sign-off did not fit
-into this run.
+The change stage was started again at commit d7ee950. It repeated the same
+repair (the same 225 and 615 hold buffers, 1,995 and 689 violations after
+the route's first two iterations) and stopped at the same point, then took
+up both cells' nets and routed again::
+
+   unit: change stage's detailed route stopped after 2149 s: DRT-1231
+   unit: DRT-1231 on u_reg_file/score_scale_q\[1\]$_SDFFE_PN0P_/SE, wires taken off the nets of u_reg_file/score_scale_q\[1\]$_SDFFE_PN0P_
+   unit: DRT-1231 on u_collector/g_record\[1\].g_word\[4\].word_q\[14\]$_DFF_P_/SE, wires taken off the nets of u_collector/g_record\[1\].g_word\[4\].word_q\[14\]$_DFF_P_
+   unit: wires taken off 10 nets, routing again
+
+A full pass of the router takes about as long as the route stage's second
+route, so that second attempt, the unit's fill, GDS, views and sign-off did
+not fit into this run; the attempt was still routing when this record was
+written.
 
 Sign-off on the route stage's database
 --------------------------------------
