@@ -156,8 +156,10 @@ up both cells' nets and routed again::
 
 A full pass of the router takes about as long as the route stage's second
 route, so that second attempt, the unit's fill, GDS, views and sign-off did
-not fit into this run; the attempt was still routing when this record was
-written.
+not fit into this run. The second attempt's first iteration left 2,713
+violations (the first attempt's: 1,995); it was stopped in its second
+iteration, before the point where the first attempt had stopped, so whether
+taking up the two cells' nets lets the route end is not yet known.
 
 Sign-off on the route stage's database
 --------------------------------------
