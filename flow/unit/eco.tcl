@@ -91,7 +91,29 @@ if {![llength $misses]} {
   }
   report_unit_timing 11_eco_repaired
   set changed [legalize_changed $before {}]
-  set nets [unroute_changed $before {}]
+
+  # The router named these two scan flops' SE pins in DRT-1231 in every change
+  # stage route since r16, although neither cell changed, and the retry in the
+  # same session after the error stalled at 721 violations in r21. Their nets
+  # come off ahead of the route, as in r17's trial that routed clean.
+  set access_nets {}
+  foreach name {
+    {u_reg_file/score_scale_q\[1\]$_SDFFE_PN0P_}
+    {u_collector/g_record\[1\].g_word\[4\].word_q\[14\]$_DFF_P_}
+  } {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "unit: no cell $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend access_nets [$net getName]
+      }
+    }
+  }
+  puts "unit: [llength $access_nets] nets of the two scan flops taken up ahead of the route"
+  set nets [unroute_changed $before [lsort -unique $access_nets]]
   puts "unit: [llength $changed] cells added, resized or moved, $nets nets to route again"
   global_route -end_incremental -congestion_report_file $unit_build/reports/11_eco_congestion.rpt
   set violations [route_changed "change stage's" $unit_build/reports/11_eco_drc.rpt]
