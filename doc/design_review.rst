@@ -266,3 +266,18 @@ run that covers it. Bench runs are named by their plusargs in
        and routes again. A trial that took up the stuck flop's nets before
        the route routed clean in 4,722 s (r17's record).
      - runs r16, r17 and r20 (open: no change stage route has ended)
+   * - 26
+     - The tiles' timing views hold nominal delays: ``write_timing_model``
+       leaves the SDC's 5% derates out, and at the unit a macro's check arcs
+       take no derate. A tile input's hold arc reads about 5.7% short
+       (``bc_sin[38]`` at FF: 131.0 ps in the view, 138.5 ps on the tile
+       timed alone with its derates). On r20's route stage database flat
+       timing read FF hold at -18.8 ps where sign-off on the views read
+       -7.27 ps.
+     - high
+     - The change stage derates the tiles' check arcs (hold by 1.06, setup
+       by 0.93) before it repairs (commit f184b3a). The route stage and
+       sign-off at the unit read the views as written; flat timing is the
+       check of the tiles' boundary.
+     - run r21 (change stage: FF hold -14.8 ps derated against -7.4 ps on
+       the views, repaired to +10.0 ps); flat timing on the final outputs
