@@ -66,3 +66,54 @@ Drawn by ``scripts/drc_map.py`` from the stage's DRC report.
 
 Commit edb5c4c takes the nets of both flops up before the route, as r17's trial
 did for one of them, and ran the stage again.
+
+Second attempt: the change stage routed clean
+---------------------------------------------
+
+::
+
+   make unit-gds unit-views                      # commit edb5c4c
+
+The stage read and repaired as in the first attempt (the repair is the same
+on the same inputs: 646 hold endpoints at 0 ps, 613 buffers; 1,166 at 10 ps,
+799 buffers; 11 slew misses, 4 buffers), took up the 10 nets of the two scan
+flops with the 2,215 changed nets, and routed::
+
+   [INFO DRT-0199]   Number of violations = 2538.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 756.      (iteration 1)
+   [INFO DRT-0199]   Number of violations = 712.      (iteration 2, no DRT-1231)
+   [INFO DRT-0199]   Number of violations = 13.       (iteration 3)
+   [INFO DRT-0199]   Number of violations = 0.
+   unit: change stage's detailed route took 3942 s
+   unit: 0 violations left
+
+The 712 violations of iteration 2 were of the same kind as the 721 that the
+first attempt kept; here the router went on to clear them. The last
+iterations ran on one thread.
+
+![Routed unit after the change stage (final.odb)](r21_unit_routed.png)
+
+The picture is the flow's own (``build/atn_unit/atn_unit_routed.png``).
+
+Stages
+------
+
+``build/atn_unit/logs/stage_times.txt`` (stages before the change stage are
+r20's)::
+
+   place 809 s, cts 124 s, groute 184 s (8 threads), route 9118 s (12 threads),
+   eco 4041 s (12 threads), finish 61 s (8 threads)
+
+Timing in the flow
+------------------
+
+====================================  ==========  ==========  ============
+stage (flow's extraction)             SS setup    FF hold     views
+====================================  ==========  ==========  ============
+change stage input                    +37.8       -7.4        as written
+change stage input                    +37.8       -14.8       derated
+change stage after repair (derated)   +37.8       +10.0       derated
+finish (final.odb, final.spef)        +39.0       +8.6        as written
+====================================  ==========  ==========  ============
+
+Figures in picoseconds. The finish stage times the views as written.
