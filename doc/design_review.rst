@@ -223,7 +223,8 @@ run that covers it. Bench runs are named by their plusargs in
      - run r20: routed, tiles 0.1 to 14.4 ps before the registers on the
        second route's extraction (r14: 40 to 64 ps after them), FF hold
        -7.27 ps on 223 endpoints in sign-off (r14: -37.6 ps on 1,445); the
-       change stage's repair of the rest has not routed (row 25, open)
+       change stage repaired the rest and routed it (run r21: FF hold
+       +8.6 ps in sign-off, +4.5 ps flat)
    * - 23
      - The tile's views counted its port loads twice at the unit:
        ``write_timing_model`` put the 20 fF input budget into each ``bc_``
@@ -238,7 +239,7 @@ run that covers it. Bench runs are named by their plusargs in
        routing keep the routed views.
      - run r20: the route stage's repair on the sign-off views; sign-off on
        its database reads the same FF hold as the stage (-7.27 against
-       -7.4 ps), open with row 22
+       -7.4 ps); run r21: the finish stage and sign-off both read +8.6 ps
    * - 24
      - Sign-off feeds a tile's current into the middle of each M6 supply pin,
        where a VSS strap lands. The VDD node lay 4.32 um of minimum-width M6
@@ -263,9 +264,11 @@ run that covers it. Bench runs are named by their plusargs in
        in r20. The change stage still routes from the saved database, and in
        r20 it stopped with DRT-1231 on two SE pins (one the flop of r16 and
        r17); since commit d7ee950 it takes up the nets of every named cell
-       and routes again. A trial that took up the stuck flop's nets before
-       the route routed clean in 4,722 s (r17's record).
-     - runs r16, r17 and r20 (open: no change stage route has ended)
+       and routes again. That retry stalled at 721 violations in r21, so the
+       change stage now takes up the nets of both named flops before its
+       route (commit edb5c4c), as a trial in r17 did for one of them.
+     - runs r16, r17 and r20; run r21: the change stage routed 2,225 nets
+       clean in 3,942 s with no DRT-1231
    * - 26
      - The tiles' timing views hold nominal delays: ``write_timing_model``
        leaves the SDC's 5% derates out, and at the unit a macro's check arcs
@@ -280,4 +283,5 @@ run that covers it. Bench runs are named by their plusargs in
        sign-off at the unit read the views as written; flat timing is the
        check of the tiles' boundary.
      - run r21 (change stage: FF hold -14.8 ps derated against -7.4 ps on
-       the views, repaired to +10.0 ps); flat timing on the final outputs
+       the views, repaired to +10.0 ps); flat timing on r21's final
+       outputs: FF hold +4.5 ps

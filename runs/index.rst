@@ -201,3 +201,13 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - 0 (route stage)
      - \-
+   * - r21
+     - unit
+     - change stage on r20's route with the tiles' check arcs derated; whole
+       sign-off run (PASS, recorded)
+     - 0 (+38.4 slack)
+     - 0
+     - +8.6 (FF; flat +4.5)
+     - 0
+     - 0
+     - 5,880.6 cell area, 99,643 die

@@ -117,3 +117,89 @@ finish (final.odb, final.spef)        +39.0       +8.6        as written
 ====================================  ==========  ==========  ============
 
 Figures in picoseconds. The finish stage times the views as written.
+
+Sign-off
+--------
+
+::
+
+   signoff run signoff/atn_unit.toml -j 10 --record --out build/signoff/atn_unit   # commit 9ffc308
+
+``signoff/pending`` was empty. The run took about 22 minutes on 10 jobs,
+DRC the longest at 1,329 s, and
+ended::
+
+   SIGNOFF PASS atn_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ==========================================================
+item                   figure
+=====================  ==========================================================
+setup, func SS         +38.4 ps, ``prob_ready`` to ``u_collector/prob_data[30]``
+hold, func FF          +8.6 ps, ``u_reg_file/g_inv_freq[30].copy_n_q[2]`` to
+                       ``g_inv_freq[28].program_q[10]/SI`` (a scan stitch)
+output setup / hold    +57.2 ps (``prob_valid``) / +48.3 ps (``test_scan_out[43]``)
+slew, capacitance      no pin over; worst 0.285 ns at SS, 15.97 fF at FF
+clock slew, port skew  42.9 ps at TT (limit 60); 19.9 ps at SS (limit 55.6)
+power (workload, SS)   114.08 mW: SRAM and tiles 99.18, clock 2.85, sequential
+                       5.17, combinational 6.87, leakage 0.69
+IR drop                VDD 0.821% (5.17 mV at ``u_tile0``), VSS 0.755%
+DRC, LVS               0 violations of 258 rules; 0 shorts, 0 of 40,434 nets open
+mutants                30 of 30 and 18 of 20 (bars 85% and 70%)
+gate-level simulation  24 of 24 (twelve bench runs on each netlist)
+cells                  28,485 logic cells (limit 48,000), 39,886 placed
+=====================  ==========================================================
+
+The committed ``runs/signoff.csv`` holds the run's recorded figures.
+
+The project's scripts on the same outputs
+-----------------------------------------
+
+============================  =========  ==================================================
+script                        verdict    figures
+============================  =========  ==================================================
+``make flat-timing``          PASS       func SS setup +25.8, hold +22.8; func FF hold +4.5;
+                                         shift SS setup +273.9, hold +26.4; shift FF hold +4.5
+``make ir-sum``               PASS       VDD 1.381% at peak load, 1.727% at 1.25 times;
+                                         VSS 1.189% and 1.486%
+``make scan-flush`` (final)   PASS       44 chains of 146 to 754 flops
+``make vt-share``             PASS       0% SLVT of 39,886 unit cells (tile 0%)
+floorplan checks (final)      PASS       tile and unit
+``make latency-test``         PASS       11 and 14 cycles
+``make reset-x-test``         PASS
+``make clock-report``         FAIL       1,592 of 16,245 register paths over 25 ps at SS,
+                                         worst 50.7 ps; 7,369 hold buffers
+============================  =========  ==================================================
+
+Flat timing read the unit's worst hold at +4.5 ps, 4.1 ps under the
+views' +8.6 ps, after the change stage repaired to +10.0 ps against the
+derated arcs; before the derate (r20's route stage) flat timing read
+-18.8 ps where the views read -7.27 ps.
+
+``clock-report`` on the final database::
+
+   class             sinks   SS min  SS mean   SS max   FF min  FF mean   FF max
+   clk_core free      3228    477.6    492.6    517.7    289.4    300.0    316.5
+   clk_core gated     3990    453.5    480.4    501.2    273.6    291.6    311.1
+   clk_core sram         1    524.5    524.5    524.5    322.7    322.7    322.7
+   clk_core tile         8    432.0    470.2    506.2    271.4    299.2    325.2
+   clk_reg free        156    129.9    133.6    137.0     72.0     74.6     77.3
+
+   slow   hold     16245     1592     50.7      8.1   u_broadcast/g_row[1].u_row/data_n_q[29]$_DFF_P_/QN -> u_reg_file/g_inv_freq[5].copy_n_q[29]$_DFF_P_/SI
+
+   Hold buffers by the endpoint that they serve (7369 in all)
+     data input, free                639
+     data input, gated              1229
+     scan input, free                995
+     scan input, gated              3058
+     tile input                     1448
+
+Noticed and left alone
+----------------------
+
+* The route stage names one register buffer cell and its net alike
+  (``clk_core_register_delay_route0``), so the change stage's extraction
+  reads 7 of that clock net's nodes as pins of the cell
+  (STA-1652); the change stage's renames mend it for the finish stage and
+  sign-off.
+* The route stage times the tiles' views without the derate; a new route
+  stage run should carry it, and that changes the route stage's inputs.
