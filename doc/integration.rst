@@ -11,11 +11,11 @@ a test port. Everything but the register port runs on ``clk_core`` at
 Nettle-ATN interface, and the arithmetic, floorplan and clocking in the
 Nettle-ATN plan.
 
-The design is not signed off. The tile passes its whole sign-off run (r12)
-and its release run (r15). The unit's whole sign-off run (r14) fails on output
-setup, hold and VDD drop, as listed under `Open items and limits`_. Sections
-below that still give r08's or r11's figures say so; the figures of r14 are in
-`Figures`_.
+Both levels are signed off: the tile passes its whole sign-off run (r12,
+rebuilt with the same figures in r19) and the unit its whole sign-off run
+(r21), and both pass their release runs (r22). Sections below that still give
+r08's or r11's figures say so; the figures of r21 are in `Figures`_, and what
+stays open is under `Open items and limits`_.
 
 Hand-off files
 --------------
@@ -105,16 +105,17 @@ In scan shift both run at 10 ns. Their pins are on the north edge over the
 spine. The clock tree balances the tiles' clock pins with the unit's own
 registers, so each clock has one insertion delay to plan for. The figures below
 are the mean arrivals at the registers of each clock from sign-off's timing
-of the routed unit in run r11.
+of the final unit in run r21 (func mode).
 
 =========  ======  ===========  ===========  ===========
 Clock      Period  SS (ps)      TT (ps)      FF (ps)
 =========  ======  ===========  ===========  ===========
-clk_core   1111    468.4        360.1        298.4
-clk_reg    10000   125.2        89.8         69.8
+clk_core   1111    453.8        341.3        276.8
+clk_reg    10000   124.7        89.6         69.8
 =========  ======  ===========  ===========  ===========
 
-Run r11 gives a clock skew of 61.5 ps and a port skew of 39.7 ps at SS. The
+Run r21 gives a clock skew of 62.9 ps and a port skew of 19.9 ps at SS
+(r11: 61.5 and 39.7 ps). The
 flow's final report of the same database
 (``build/atn_unit/reports/final_latency.rpt``), from a session that held the
 slow and fast corners, puts the ``clk_core`` rise latency between 263.5 ps at
@@ -185,7 +186,8 @@ To shift, hold ``rst_core_n`` and ``rst_reg_n`` at 1, set ``test_mode`` and
 The flush testbench drives both clocks from one source and the scan inputs on
 the falling edge, so a bit driven before rising edge ``c`` is seen at the
 falling edge ``c + LENGTH``. The longest chain takes 754 shift clocks. The
-flush passes on every chain of the final databases of runs r12 and r14. No
+flush passes on every chain of the final databases of runs r19 (tile) and
+r21 (unit). No
 capture cycle (``test_scan_enable`` at 0 with ``test_mode`` at 1) has been
 simulated, and no test patterns exist.
 
@@ -232,10 +234,10 @@ drops on each rail is checked against 2.4% at the peak load.
 Figures
 -------
 
-The figures are those of the tile's whole sign-off run (r12, passed again in
-its release run r15) and the unit's whole sign-off run (r14), with the
-project's own scripts on the same outputs. Setup is at SS (0.63 V, 100 C)
-with 5% derates and 33 ps uncertainty, and hold at SS and FF with 8 ps.
+The figures are those of the tile's whole sign-off run (r12, given again by
+r19's rebuild and the release runs) and the unit's whole sign-off run (r21),
+with the project's own scripts on the same outputs. Setup is at SS (0.63 V,
+100 C) with 5% derates and 33 ps uncertainty, and hold at SS and FF with 8 ps.
 Power and drop are over the workload's key stream.
 
 =====================================  ==========================================  ===================  =====
@@ -243,22 +245,21 @@ Quantity                               Limit                                    
 =====================================  ==========================================  ===================  =====
 tile setup slack, func SS              0                                           +112.7 ps            r12
 tile hold slack                        0                                           +15.4 ps (FF)        r12
-unit setup slack, func SS              0                                           -10.3 ps (2 scan     r14
-                                                                                   outputs)
-unit hold slack                        0                                           -5.5 ps (FF, 13      r14
-                                                                                   tile inputs)
-flat setup and hold, both levels       0                                           -52.4 ps (SS),       r14
-                                                                                   -41.6 ps (FF)
-unit slew at SS                        0.32 ns                                     no pin over          r14
+unit setup slack, func SS              0                                           +38.4 ps             r21
+unit output setup slack, func SS       0                                           +57.2 ps             r21
+unit hold slack                        0                                           +8.6 ps (FF)         r21
+flat setup and hold, both levels       0                                           +25.8 ps (SS),       r21
+                                                                                   +4.5 ps (FF)
+unit slew at SS                        0.32 ns                                     0.285 ns worst       r21
 power of a tile                        none                                        11.58 mW             r12
-power of the unit, tiles and SRAM      none                                        116.71 mW            r14
+power of the unit, tiles and SRAM      none                                        114.08 mW            r21
 IR drop, tile                          1.0%                                        0.603% (VSS)         r12
-IR drop, unit                          1.4%                                        1.80% (VDD)          r14
-IR drop, sum at peak load              2.4%                                        2.360% (VDD)         r14
-IR drop, sum at 1.25 times peak load   3.0%                                        2.949% (VDD)         r14
-DRC, LVS                               no class beyond a stock block's             pass                 r12, r14
-key interval                           8.0 cycles                                  8.0                  r14
-die area, unit                         99,650 um2                                  99,643.2 um2         r14
+IR drop, unit                          1.4%                                        0.821% (VDD)         r21
+IR drop, sum at peak load              2.4%                                        1.381% (VDD)         r21
+IR drop, sum at 1.25 times peak load   3.0%                                        1.727% (VDD)         r21
+DRC, LVS                               no class beyond a stock block's             pass                 r12, r21
+key interval                           8.0 cycles                                  8.0                  r21
+die area, unit                         99,650 um2                                  99,643.2 um2         r21
 =====================================  ==========================================  ===================  =====
 
 Testing
@@ -283,27 +284,24 @@ simulation in Icarus in which no control output is unknown after reset.
 Open items and limits
 ---------------------
 
-These stand open at run r14. Run r20 rebuilt the unit with the flow of
-commit 9460006 up to its route stage; on that stage's database (finished
-outside the flow, ``runs/r20_unit_route.rst``) signoff reads setup +36.8 ps
-at SS, hold -7.27 ps at FF on 223 broadcast inputs of the row-2 tiles, and a
-VDD drop of 0.821% (sum with the tile 1.381% at peak load). The change
-stage that repairs that hold had not finished its route, so the unit has no
-final database from r20 and the table above stays r14's.
+These stand open at run r21:
 
-- Unit output setup misses by 10.3 ps at SS on two scan outputs, from a
-  tile's chain end (506.6 ps after its clock pin) through the spine to the
-  north edge.
-- Unit hold misses by 5.5 ps at FF on 13 of the tiles' broadcast inputs.
-- The unit's VDD drop is 1.80% at the middle of u_tile4, against its 1.4%
-  share; the sum with the tile's drop is within 2.4%.
-- The tiles' registers are clocked about 50 ps after the unit's at SS, so
-  2,707 register paths exceed the 25 ps launch-to-capture budget, and flat
-  timing misses setup by 52.4 ps on ``prob_ready`` and hold by 41.6 ps at FF
-  into the tiles' broadcast registers.
+- Launch and capture clocks differ by more than the project's 25 ps budget on
+  1,592 of 16,245 register paths at SS, worst 50.7 ps (``clock-report``),
+  mostly scan stitches between free and gated registers. Sign-off's timing,
+  which counts the skew, passes.
+- The unit carries 7,369 hold buffers, 1,448 of them on the tiles' inputs.
+- The tile views hold nominal delays, because ``write_timing_model`` leaves
+  the constraints' derates out: a tile input's hold arc reads about 5.7%
+  short and its setup arc about 7% long. The unit's change stage derates the
+  tiles' check arcs before its repair, and flat timing, which reads both
+  levels' netlists, met hold by 4.5 ps at FF. Allow for it if you time the
+  unit on the tile views.
 - Mutants survive at both levels (29 of 30 and 19 of 20 at the tile, 30 of 30
   and 18 of 20 at the unit), above the bars of 26 of 30 and 14 of 20.
-- A change after routing costs the router a pass over the whole unit.
+- ``make signoff`` has not been run end to end from a clean checkout.
+- A change after routing costs the router a pass over the whole unit (about
+  an hour on 12 threads in r21).
 
 These are limits of the design as built:
 
@@ -321,10 +319,12 @@ These are limits of the design as built:
   ============================  ========  =======================  ========================  =====
   tile                          26,000    52,000                   42,407 synthesized,       r12
                                                                    45,559 routed
-  unit's own logic              16,000    32,000                   30,390 synthesized,       r14
-                                                                   41,005 routed
-  all levels, routed            224,000   none                     405,477 (eight tiles      r12, r14
-                                                                   and the unit's own)
+  unit's own logic              16,000    32,000                   30,390 synthesized,       r21
+                                                                   39,886 placed
+  all levels, placed            224,000   none                     404,358 placed (eight     r19, r21
+                                                                   tiles of 45,559 and the
+                                                                   unit's 39,886); 342,045
+                                                                   without buffers and ties
   ============================  ========  =======================  ========================  =====
 
 - The SRAM has only a typical timing view, which takes a 10% derate at every

@@ -53,7 +53,7 @@ given in its commit message.
 | fixed latencies | cos/sin within 11 cycles, probability within 14 | 11 and 14 cycles at every tile port (RTL) | `latency-test` |
 | tile cells | at most 52,000 (estimate 26,000) | 42,407 synthesized, 45,559 routed (taps and fill left out) | r12 |
 | unit's own cells | at most 32,000 (estimate 16,000) | 30,390 synthesized, 39,886 placed (`vt-share`; 28,485 logic cells by signoff, buffers and ties aside) | r21 |
-| all levels | about 224,000 placed cells (estimate) | 342,045 cells (signoff's count over both levels) | r21 |
+| all levels | about 224,000 placed cells (estimate) | 404,358 placed (eight tiles of 45,559 and the unit's 39,886, taps and fill left out); 342,045 without buffers and ties (signoff) | r19, r21 |
 | tile utilization | 58% at the start | 57.5% (97.2 um square), 62.8% routed | r02, r12 |
 | channels | at most 12 um | 6.48 um | r03 |
 | SLVT share | at most 35% of cells | 0% (LVT only), both final databases | r12, r21 |
