@@ -13,10 +13,14 @@ how the grid is built, what sign-off measured on it and how you repeat the
 measurements.
 
 The tile figures below come from run r12 (its second pass, r12b), which was
-built and signed off on the present grid. The unit's sign-off run on the
-present grid is r14: its drop figures, maps and corner runs below are r14's.
-The power by group and the current per layer are still those of run r11, which had M7 straps every 17.28 um on each rail and
-seven-cut stacks in the spine; they are marked as r11 wherever they appear.
+built and signed off on the present grid; r19 built the tile again with the
+same figures, and its sign-off folder gave the maps. The unit's sign-off run
+on the present grid, with the VDD straps beside each tile's centre line, is
+r21 (SIGNOFF PASS): its drop figures, maps, power by group and corner runs
+are given first below, and the rows of older runs (r11, r14) stay for
+comparison, each marked with its run. The maps and tables were made by
+``make power-report POWER_TILE_RUN=r19 POWER_UNIT_RUN=r21`` at commit
+7aba68d, after ``make power-corners``.
 
 Tile grid
 ---------
@@ -97,15 +101,13 @@ stage added them on the routed database, and no run took that stage through
 its detailed route (r16 and r17 stopped there). The tile's own run is fed at
 the regular landings only, so its drop figure is an upper bound.
 
-Run r20 measured the drop with these straps on the route stage's database
-(``10_route.odb`` with the change stage's renames and the fill stage, run
-outside the flow in a scratch folder; ``signoff run --only power,ir`` at
-commit d7ee950), at 113.74 mW: VDD 0.821% (5.17 mV, at ``u_tile0``'s pin
-node, 48.6 and 359.504 um) and VSS 0.770% (4.85 mV, at a leaf clock buffer
-of the registers' tree), against the unit's 1.4% share. With r19's tile
+With these straps the unit's whole sign-off run r21 reads, at 114.08 mW:
+VDD 0.821% (5.17 mV, at ``u_tile0``'s pin node, 48.6 and 359.504 um) and
+VSS 0.755% (4.76 mV, at a leaf clock buffer of the registers' tree), against
+the unit's 1.4% share (r14, without them: 1.80% on VDD). With the tile's
 drop, ``scripts/ir_sum.py`` gives a worst sum of 1.381% on VDD against 2.4%
 at peak load and 1.727% against 3.0% at 1.25 times, and 1.189% and 1.486%
-on VSS. The maps and tables below are still r14's, without these straps.
+on VSS.
 
 =======================  ====================================================
 Connection               Vias
@@ -128,7 +130,8 @@ are those of run r13's power grid stage. The cut pitches are set on
 arrays do not leave, and because the M8 to M9 arrays at the default pitch
 break the GDS check. The unit's supply pins are its M9 straps.
 
-The unit's drop on this grid was measured in r14 (section Drop). Run r11,
+The unit's drop on this grid was measured in r14 without the centre-line
+straps and in r21 with them (section Static drop). Run r11,
 whose figures are marked below, had its M7 straps every 17.28 um (VDD 5.4 um from each tile's
 west edge, VSS 8.64 um further) and seven cuts on V2, V3, V4 and V6 in the
 spine's stacks.
@@ -146,7 +149,7 @@ writes the points to ``signoff/atn_unit_bumps.toml``.
 
 .. figure:: figures/atn_unit_bumps.png
 
-   Feed points that the unit's IR runs used (r14), with the tile and SRAM
+   Feed points that the unit's IR runs used (r21's final database), with the tile and SRAM
    outlines. Red points feed VDD and blue points VSS.
 
 Drop budget
@@ -189,7 +192,8 @@ and computes power at the corner that ``[power]`` names (SS, 0.63 V, 100 C, for
 both levels). In the unit each tile counts with the power of its own sign-off
 run. The SRAM is given ``macro_mw = 4.0``, and sign-off adds that to the power
 that the SRAM's Liberty tables give for the activity, so the SRAM counts
-6.56 mW in r11 (2.56 mW from Liberty and 4.00 mW added), not 4 mW. If you want
+6.56 mW in r11 (2.56 mW from Liberty and 4.00 mW added) and 6.58 mW in r21
+(2.575 mW and 4.00 mW), not 4 mW. If you want
 the SRAM at exactly 4 mW, the added figure must be 4 mW less its Liberty
 power. The IR solver spreads the SRAM's current over its M4 pin stripes, which
 run across its width every 0.768 um along its 166.6 um height. Each stripe
@@ -214,15 +218,17 @@ the SRAM's Liberty power and the 4 mW added to it.
 Run              Window       Total    Clock  Sequential  Combinational  Macros   Leakage
 ===============  ===========  =======  =====  ==========  =============  =======  =======
 r12, tile        key stream   11.576   1.274  2.187       8.115          0        0.523
+r21, unit        key stream   114.079  2.849  5.173       6.873          99.184   0.693
 r11, unit        whole run    54.367   2.827  4.423       2.260          44.858   0.708
 unit_window      key stream   116.646  2.839  7.742       5.882          100.183  0.690
 ===============  ===========  =======  =====  ==========  =============  =======  =======
 
-The r12 figure is the signed-off one. In r11 the macros are 8 x 4.788 mW of
+The r12 and r21 figures are the signed-off ones. In r21 the macros are
+8 x 11.58 mW of tiles (their own run, r12 or r19), 2.575 mW of SRAM Liberty
+power and 4.0 mW added. In r11 the macros are 8 x 4.788 mW of
 tiles (r08, whole run), 2.557 mW of SRAM Liberty power and 4.0 mW added. In
 ``unit_window`` (r11's database over the key stream) they are 8 x 11.701 mW
-(r08's database over the key stream), 2.572 mW and 4.0 mW. The unit's power
-with r12's tiles has not been measured.
+(r08's database over the key stream), 2.572 mW and 4.0 mW.
 
 Static drop
 -----------
@@ -237,6 +243,11 @@ Run              Drop        Rail  mV      %       At 1.25 x, %  Share  Headroom
 ===============  ==========  ====  ======  ======  ============  =====  ========  ====================================
 r12              tile        VDD   3.529   0.560   0.700         1.0    5.36      ``hold4976`` (96.96, 66.42)
 r12              tile        VSS   3.802   0.603   0.754         1.0    4.97      east edge at ``hold4976`` (96.96, 66.15)
+r21              unit        VDD   5.174   0.821   1.027         1.4    3.65      ``u_tile0`` (48.60, 359.50)
+r21              unit cells  VDD   4.248   0.674   0.843         1.4    4.45      spine (99.50, 370.44)
+r21              unit        VSS   4.756   0.755   0.944         1.4    3.97      ``clkbuf_leaf_169_clk_core_regs`` (119.72, 399.33)
+r21 and r12      sum         VDD   8.703   1.381   1.727         2.4    2.17      ``u_tile0``
+r21 and r12      sum         VSS   7.490   1.189   1.486         2.4    2.52      ``u_tile3``
 r14              unit        VDD   11.336  1.799   2.249         1.4    1.67      ``u_tile4`` (195.48, 359.50)
 r14              unit        VSS   5.499   0.873   1.091         1.4    3.44      ``hold14591`` (121.58, 399.33)
 r14 and r12      sum         VDD   14.87   2.360   2.949         2.4    1.27      ``u_tile4``
@@ -251,7 +262,9 @@ unit_window      unit cells  VDD   12.444  1.975   2.469         1.4    1.52    
 unit_window      unit        VSS   6.937   1.101   1.376         1.4    2.72      spine (105.35, 287.55)
 ===============  ==========  ====  ======  ======  ============  =====  ========  ====================================
 
-The r11 rows are on the 17.28 um grid over the whole run, and the
+The r21 rows are the signed-off ones: the centre-line straps took the
+unit's VDD drop from r14's 1.799% to 0.821%, and the worst VDD point is still
+``u_tile0``'s pin node, 0.15 points above the spine's worst cell. The r11 rows are on the 17.28 um grid over the whole run, and the
 ``unit_window`` rows are on the same layout over the key stream. On that grid
 the unit's VDD drop over the key stream (3.144%) is over its 1.4% share and
 over 3% at 1.25 times the load. On the 8.64 um grid and the two-cut spine
@@ -284,6 +297,8 @@ sign-off figure.
 ===============  ====  ===================  =================
 Runs             Rail  Unit at landings, %  Sum, estimate, %
 ===============  ====  ===================  =================
+r21 and r12      VDD   0.502                1.062
+r21 and r12      VSS   0.585                1.189
 r14 and r12      VDD   0.481                1.041
 r14 and r12      VSS   0.588                1.191
 r11 and r08      VDD   0.193                0.605
@@ -300,33 +315,33 @@ Maps
 
 .. figure:: figures/atn_tile_VDD_drop.png
 
-   Tile, VDD, r12. Green points are the landings of the unit's M7 straps, and
+   Tile, VDD, r12 (r19's sign-off folder). Green points are the landings of the unit's M7 straps, and
    the cross marks the worst point.
 
 .. figure:: figures/atn_tile_VSS_drop.png
 
-   Tile, VSS, r12. The strap ends east of the last VSS landing (x = 91.8 um)
+   Tile, VSS, r12 (r19's sign-off folder). The strap ends east of the last VSS landing (x = 91.8 um)
    carry the worst drop.
 
 .. figure:: figures/atn_unit_VDD_drop.png
 
-   Unit, VDD, r14 (key stream, 8.64 um grid). Each tile and the SRAM is drawn
+   Unit, VDD, r21 (key stream, 8.64 um grid with the centre-line straps). Each tile and the SRAM is drawn
    at the voltage that the solver gives its pins, and green points are the
    bump feed points.
 
 .. figure:: figures/atn_unit_VSS_drop.png
 
-   Unit, VSS, r14 (key stream, 8.64 um grid).
+   Unit, VSS, r21 (key stream, 8.64 um grid with the centre-line straps).
 
 .. figure:: figures/atn_unit_VDD_sum.png
 
-   Unit and tile drop added, VDD, r14 with r12, at 1.0 and 1.25 times the load.
+   Unit and tile drop added, VDD, r21 with r12, at 1.0 and 1.25 times the load.
    Each tile's own map (r12) is unfolded into its place and orientation on top
    of the unit's drop at its pins.
 
 .. figure:: figures/atn_unit_VSS_sum.png
 
-   Unit and tile drop added, VSS, r14 with r12, at 1.0 and 1.25 times the load.
+   Unit and tile drop added, VSS, r21 with r12, at 1.0 and 1.25 times the load.
 
 Fast and typical corners
 ------------------------
@@ -344,6 +359,8 @@ Run             Window        Power   VDD %         VSS %         Sum VDD %     
 ==============  ============  ======  ============  ============  ============  ============
 r12 at TT       key stream    13.651  0.560 (5.36)  0.601 (4.99)
 r12 at FF       key stream    18.238  0.614 (4.88)  0.666 (4.50)
+r21 at TT       key stream    116.85  0.667 (4.50)  0.722 (4.16)  1.227 (2.45)  1.077 (2.79)
+r21 at FF       key stream    122.41  0.695 (4.32)  0.737 (4.07)  1.168 (2.57)  1.062 (2.83)
 r14 at TT       key stream    \-      1.459 (2.06)  0.840 (3.57)  2.019 (1.49)  1.080 (2.78)
 r14 at FF       key stream    \-      1.209 (2.48)  0.857 (3.50)  1.823 (1.65)  1.064 (2.82)
 r11 at TT       whole run     55.917  1.189 (2.52)  0.904 (3.32)  1.455 (2.06)  1.093 (2.75)
@@ -351,9 +368,14 @@ r11 at FF       whole run     59.328  1.268 (2.37)  0.960 (3.13)  1.316 (2.28)  
 ==============  ============  ======  ============  ============  ============  ============
 
 Power is in mW and the headroom factor is in brackets. The tile runs are on
-r12b's database (``make power-run-atn_tile_ir_ff power-run-atn_tile_ir_tt``),
+r12b's and r19's databases, with the same figures
+(``make power-run-atn_tile_ir_ff power-run-atn_tile_ir_tt``),
 and both passed their power and IR checks with the worst point of each rail at
-``hold4976`` on the east edge. The r14 unit runs (``make
+``hold4976`` on the east edge. The r21 unit runs are on r21's final database
+and passed their power and IR checks; each tile counts at its own SS run's
+11.58 mW there, so their power and drop mix corners and read low by the
+tiles' extra power at TT and FF (2.07 and 6.66 mW a tile by the tile runs),
+and their sums take the tile run of the same corner. The r14 unit runs (``make
 power-run-atn_unit_ir_ff power-run-atn_unit_ir_tt``) are on r14's database,
 and their sums take r12's tile run of the same corner; the FF run passed its
 IR check, the TT run failed it on VDD (1.459% at ``u_tile0``'s pin node, over
@@ -397,29 +419,32 @@ ASAP7 states no current limit. Its technology LEF
 ``ACCURRENTDENSITY`` on any layer or cut, nor does any other LEF of the
 platform, and sign-off does not judge current density. The worst current of
 one segment between two nodes of the solver, in mA, on either rail, is given
-here as a figure only. A via segment is the whole array at one node.
+here as a figure only. A via segment is the whole array at one node. The
+r21 column is the signed-off unit over the key stream with the centre-line
+straps; the column before it is r11's layout over the key stream
+(``unit_window``).
 
-=====  =========  ==========  ==================
-Layer  Tile, r12  Unit, r11   Unit, key stream
-=====  =========  ==========  ==================
-M1     0.009      0.018       0.025
-V1     0.013      0.020       0.020
-M2     0.014      0.027       0.038
+=====  =========  ==========  ==================  =========
+Layer  Tile, r12  Unit, r11   Unit, key stream    Unit, r21
+=====  =========  ==========  ==================  =========
+M1     0.009      0.018       0.025               0.016
+V1     0.013      0.020       0.020               0.015
+M2     0.014      0.027       0.038               0.028
 M3                0.007       0.008
-V2     0.029      0.031       0.033
-V3     0.029      0.028       0.039
-M4                0.071       0.068
-V4     0.029      0.052       0.059
-M5     0.034      0.021       0.032
-V5     0.068      0.071       0.091
-M6     0.049      0.073       0.179
-V6                0.213       0.514
-M7                0.235       0.566
-V7                0.144       0.352
-M8                0.673       1.513
-V8                0.171       0.394
-M9                0.583       1.025
-=====  =========  ==========  ==================
+V2     0.029      0.031       0.033               0.037
+V3     0.029      0.028       0.039               0.037
+M4                0.071       0.068               0.049
+V4     0.029      0.052       0.059               0.037
+M5     0.034      0.021       0.032               0.020
+V5     0.068      0.071       0.091               0.049
+M6     0.049      0.073       0.179               0.200
+V6                0.213       0.514               0.501
+M7                0.235       0.566               0.553
+V7                0.144       0.352               0.343
+M8                0.673       1.513               1.451
+V8                0.171       0.394               0.380
+M9                0.583       1.025               0.980
+=====  =========  ==========  ==================  =========
 
 Running the report
 ------------------
@@ -470,24 +495,25 @@ What was run
 
 The r12 figures and tile maps come from the tile's whole sign-off run (r12b,
 SIGNOFF PASS) and its TT and FF runs of ``--only power,ir`` on the same
-database. ``make ir-map-broken`` was run on r12's folder, and each broken case
-failed as it must. The unit's figures, maps and bump map are those of r11 and
-of the ``unit_window`` and rising runs on r11's database. The unit run r13,
-with the 8.64 um M7 pitch and the two-cut spine stacks, had not finished
-routing, so neither its sign-off, its corner runs, its maps nor
-``make power-peak`` were run. The other ten bench runs were not measured for
-power.
+database; r19 built the tile again, and its sign-off folder and TT and FF runs
+gave the same figures. ``make ir-map-broken`` was run on r12's folder, and
+each broken case failed as it must. The unit's signed-off figures, maps, bump
+map, power by group and current per layer are r21's: its whole sign-off run
+(SIGNOFF PASS), its TT and FF runs of ``--only power,ir`` on the same final
+database, and ``make power-report`` on those folders. The older unit figures
+come from r11 (17.28 um grid), the ``unit_window`` and rising runs on r11's
+database, and r14 (8.64 um grid without the centre-line straps). The other
+ten bench runs were not measured for power.
 
 Open points
 -----------
 
-* The unit has not been measured on the 8.64 um grid. On the 17.28 um grid
-  its VDD drop over the key stream was 3.144%, over its 1.4% share, and the
-  spine's own VDD drop 1.975%, at the broadcast registers of tile row 0.
-* The sum of the tile's and the unit's drops on the present grid waits for
-  the unit's run, and so do the unit's corner runs, the unit maps and the
-  rising-run comparison.
-* The unit's VDD figure at a tile includes 4.32 um of the tile's M6 strap on
-  the present grid (8.64 um in r11), so ``ir_sum.py``'s VDD sum counts that
-  length twice (see Drop at the tile pins).
-* The SRAM counts 6.56 mW, 4 mW added to its Liberty power.
+* The unit's VDD figure at a tile includes 2.0 to 2.1 mV along the tile's M6
+  strap from the pin node to the nearest landing (r21), so ``ir_sum.py``'s
+  VDD sum counts that length twice (see Drop at the tile pins); the estimate
+  at the landings is 0.502% for the unit and 1.062% for the sum.
+* The unit's TT and FF runs count each tile at its SS power (11.58 mW), so
+  their figures read low by the tiles' extra power at those corners.
+* The SRAM counts 6.58 mW, 4 mW added to its Liberty power.
+* Where in the unit's M7, M8 and M9 the drop builds up has not been
+  analysed beyond the worst points and the maps.
