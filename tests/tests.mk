@@ -65,6 +65,40 @@ bist-fault-test:
 	if [ $$failed -ne 0 ]; then echo "bist-fault-test: FAIL, $$failed of $(words $(BIST_GOOD_RUNS) $(BIST_FAULT_RUNS)) runs"; exit 1; fi; \
 	echo "bist-fault-test: PASS"
 
+# The same runs on the unit's final netlist, with the tiles in RTL. The cell models and the
+# netlist are those that the scan flush wrote from the unit's final database, so run
+# scan-flush-unit on that database first.
+BIST_GATE_SOURCE ?= build/scan_flush/atn_unit
+BIST_GATE_BUILD := $(OWN_BUILD)/bist_fault/gate
+BIST_GATE_FILES := $(BIST_GATE_SOURCE)/lvt_cells.v $(BIST_GATE_SOURCE)/rvt_wrappers.v $(BIST_GATE_SOURCE)/atn_unit.v
+BIST_GATE_RTL := rtl/atn_pkg.sv $(filter-out rtl/atn_pkg.sv rtl/atn_unit.sv,$(sort $(wildcard rtl/*.sv)))
+BIST_GATE_VERILATOR := verilator --binary --timing -j $(BIST_THREADS) --timescale 1ns/1ps -CFLAGS -O0 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module atn_bist_fault_tb
+
+.PHONY: bist-fault-gate
+
+bist-fault-gate:
+	@for file in $(BIST_GATE_FILES); do test -s $$file || { echo "bist-fault-gate: FAIL, $$file is missing: run make scan-flush-unit"; exit 1; }; done
+	@mkdir -p $(BIST_GATE_BUILD)
+	@echo "bist-fault-gate: the unit's netlist $(BIST_GATE_SOURCE)/atn_unit.v, with the good and the faulty SRAM model"
+	@for model in good faulty; do \
+	  sram=model/fakeram7_2048x39.sv; test $$model = faulty && sram=tests/cases/fakeram7_2048x39_faulty.sv; \
+	  $(BIST_GATE_VERILATOR) --Mdir $(BIST_GATE_BUILD)/$$model $(BIST_GATE_RTL) $(BIST_GATE_FILES) $(ASAP7_SEQ_CELLS) \
+	    $$sram tests/bist_fault/atn_bist_fault_tb.sv > $(BIST_GATE_BUILD)/$${model}_build.log 2>&1 || \
+	    { grep -m 20 '%Error' $(BIST_GATE_BUILD)/$${model}_build.log; echo "bist-fault-gate: FAIL, $$model build"; exit 1; }; \
+	done
+	@failed=0; \
+	for run in $(BIST_GOOD_RUNS) $(BIST_FAULT_RUNS); do \
+	  fault=$${run%%:*}; start=$${run##*:}; \
+	  if [ $$fault = none ]; then binary=$(BIST_GATE_BUILD)/good/Vatn_bist_fault_tb; else binary=$(BIST_GATE_BUILD)/faulty/Vatn_bist_fault_tb; fi; \
+	  log=$(BIST_GATE_BUILD)/$${fault}_$${start}.log; \
+	  $$binary +verilator+quiet +fault=$$fault +start=$$start > $$log 2>&1; \
+	  grep -v '^- ' $$log; \
+	  if [ "$$($(call own_verdict,$$log))" != "BIST FAULT PASS" ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bist-fault-gate: FAIL, $$failed of $(words $(BIST_GOOD_RUNS) $(BIST_FAULT_RUNS)) runs"; exit 1; fi; \
+	echo "bist-fault-gate: PASS"
+
 # Control outputs after a reset from unknown state
 RESET_BUILD := $(OWN_BUILD)/reset_x/$(OWN_VARIANT)
 
