@@ -211,3 +211,12 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - 0
      - 5,880.6 cell area, 99,643 die
+   * - r22
+     - both
+     - release runs (tile at 9ffc308, unit at e1d97d6), both PASS
+     - 0 (+112.7 tile, +38.4 unit)
+     - 0
+     - +15.4 tile, +8.6 unit (FF)
+     - 0
+     - 0
+     - as r12 and r21

@@ -35,7 +35,9 @@ Where the figures come from:
   the change stage of commit edb5c4c on that route, then fill, GDS, views,
   the whole sign-off run with `--record` at commit 9ffc308, and the
   project's scripts (`runs/r21_unit_change.rst`).
-- release runs: r22 (`runs/r22_release.rst`).
+- release runs r22 (`runs/r22_release.rst`): the tile's at commit 9ffc308
+  and the unit's at commit e1d97d6, both SIGNOFF PASS, with figures equal to
+  the recorded ones. Release 1.0 (`doc/release.rst`) is tagged `v1.0`.
 
 The RTL is frozen at commit 50c9a56, the last commit that changed `rtl/`.
 A later RTL change needs a reason from a report, a review or a failing test,
@@ -94,7 +96,9 @@ Closed:
   load and 3.0% at 1.25 times on both rails (r21).
 - The early sign-off run passes on the placed tile and on the unit.
 - The reference model's own check, the memory BIST against four planted SRAM
-  faults, and the four-state reset check in Icarus pass.
+  faults, and the four-state reset check in Icarus pass. The memory BIST's
+  six runs also pass on the unit's final netlist of r21, with the tiles in
+  RTL (`make bist-fault-gate`, commit d0fa142).
 
 Open:
 
@@ -170,6 +174,8 @@ a 12-thread route of the unit. It ends by naming each failed recipe.
 | `tile-floorplan-check`, `unit-floorplan-check` | floorplan and scan rules on the placed database |
 | `bench`, `early` | signoff function checks, and the early sign-off run |
 | `model-check`, `own-tests` | reference model check, BIST fault test, four-state reset check, fixed latencies |
+| `bist-fault-gate` | the BIST fault test on the unit's final netlist, after `scan-flush-unit` on the final database |
+| `power-corners`, `power-report`, `power-peak` | power and IR at TT and FF, drop maps and tables into `doc/figures`, power of the rising run |
 | `flat-timing` | sta on both levels' final netlists and parasitics, flat, func and shift at SS and FF |
 | `vt-share`, `ir-sum` | SLVT share of each final database, and the sum of the tile's and the unit's drop on each rail |
 | `latency-broken`, `ir-sum-broken`, `vt-share-broken`, `scan-flush-broken` | each own check on a bad input, where it must fail |
