@@ -393,8 +393,9 @@ workload``) over a window given as times or as FIGURE names. The rising-maximum
 run (``rising``) prints no window, so its window is taken from the bench's
 trace (``+trace``): keys 8 and 99 (counting from 0) are accepted in cycles 331
 and 1059, that is at 367.2 and 1,176.0 ns. Each tile counts with its own run
-over the same window (``macro_mw.atn_tile``). This comparison was made on the
-r08 and r11 databases only, and has not been repeated on r12.
+over the same window (``macro_mw.atn_tile``). The comparison was made on the
+r08 and r11 databases and again on the signed-off ones (r19's tile, r21's
+unit) by ``make power-peak`` at commit d0fa142.
 
 =========================  ===========  =======  ===================  =======  ===============
 Run and window             Window (ns)  Tile mW  Unit's own cells mW  Unit mW  Unit pJ a cycle
@@ -402,12 +403,16 @@ Run and window             Window (ns)  Tile mW  Unit's own cells mW  Unit mW  U
 workload, whole run (r11)  10,713.7     4.788    9.510                54.367   60.40
 workload, key stream       2,693.0      11.701   16.463               116.646  129.59
 rising, keys 8 to 99       808.8        3.561    7.742                42.801   47.55
+workload, key stream, r21  2,693.0      11.576   14.895               114.079  126.74
+rising, keys 8 to 99, r21  808.8        3.554    7.778                42.781   47.53
 =========================  ===========  =======  ===================  =======  ===============
 
-The unit's own cells are its clock, sequential and combinational groups. On
-the same netlists the workload's key stream draws 3.3 times the power of the
-rising run's key stream at the tile and 2.7 times at the unit, so the rising
-run is not a heavier load. The rising run's keys are mostly zero elements and
+The unit's own cells are its clock, sequential and combinational groups. The
+first three rows are on r08's and r11's netlists, the last two on the
+signed-off ones. On the same netlists the workload's key stream draws 3.3
+times the power of the rising run's key stream at the tile and 2.7 times at
+the unit (r21: 3.26 and 2.67 times), so the rising run is not a heavier
+load. The rising run's keys are mostly zero elements and
 its rows hold one value each, which toggles little of the datapath. The other
 ten bench runs were not measured.
 
