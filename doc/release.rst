@@ -2,7 +2,9 @@ Nettle-ATN release 1.0
 ======================
 
 Release 1.0 of Nettle-ATN is the commit tagged ``v1.0``. It differs from the
-commits at which its release runs ran only in run records and documents.
+commits at which its release runs ran only in run records, documents and one
+make target of the project's own (``bist-fault-gate``, commit d0fa142); the
+flow, constraints, RTL and sign-off configurations are the same.
 
 What is signed off
 ------------------
@@ -12,7 +14,7 @@ Level      Run                                                 Commit       Verd
 =========  ==================================================  ===========  =================
 atn_tile   whole sign-off run r12; rebuilt from an empty       0d7fa15,     SIGNOFF PASS
            build folder in r19 with the same figures           9460006
-atn_unit   whole sign-off run r21 (``--record``)               9ffc308      SIGNOFF PASS
+atn_unit   whole sign-off run r21 (``--record``)               09c983d      SIGNOFF PASS
 atn_tile   release run r22 (``--release``)                     9ffc308      SIGNOFF PASS
 atn_unit   release run r22 (``--release``)                     e1d97d6      SIGNOFF PASS
 =========  ==================================================  ===========  =================

@@ -123,7 +123,7 @@ Sign-off
 
 ::
 
-   signoff run signoff/atn_unit.toml -j 10 --record --out build/signoff/atn_unit   # commit 9ffc308
+   signoff run signoff/atn_unit.toml -j 10 --record --out build/signoff/atn_unit   # commit 09c983d
 
 ``signoff/pending`` was empty. The run took about 22 minutes on 10 jobs,
 DRC the longest at 1,329 s, and

@@ -33,7 +33,7 @@ Where the figures come from:
 - unit: r20 built it from synthesis in an empty build folder with the flow of
   commit 9460006, up to its route stage (`runs/r20_unit_route.rst`); r21 ran
   the change stage of commit edb5c4c on that route, then fill, GDS, views,
-  the whole sign-off run with `--record` at commit 9ffc308, and the
+  the whole sign-off run with `--record` at commit 09c983d, and the
   project's scripts (`runs/r21_unit_change.rst`).
 - release runs r22 (`runs/r22_release.rst`): the tile's at commit 9ffc308
   and the unit's at commit e1d97d6, both SIGNOFF PASS, with figures equal to
