@@ -125,7 +125,8 @@ Open:
 - `make signoff` has not been run end to end from a clean checkout: the
   tile's part was (r15), and r19, r20 and r21 built both levels from an
   empty build folder with the stages run target by target. The unit's part
-  takes about 4 h 10 min to the change stage's end (r20, r21) on 12 threads.
+  takes about 4 hours to the change stage's end (r20, r21: 14,276 s from
+  placement), with the route and change stages on 12 threads.
 - Mutants that survive: at the tile, the top leaf of the FP32 conversion's
   leading-zero count (the accumulator never sets bit 52) and the sum's
   align-gate enable (it reloads a value that is already held); at the unit,
