@@ -54,13 +54,20 @@ ci: tile-ci tile-floorplan-check early scan-flush-tile bench model-check own-tes
 
 # Whole sign-off: both levels from a clean checkout to GDS, the command at each level, then
 # the project's own scripts on the final databases. It takes hours, so CI leaves it out.
+# Each level's run takes its own core count, so that the tile's run can share the
+# machine with the unit's route under make -j2; SIGNOFF_RUN_FLAGS=--record writes
+# the figures to runs/signoff.csv.
+TILE_SIGNOFF_JOBS ?= 6
+UNIT_SIGNOFF_JOBS ?= 6
+SIGNOFF_RUN_FLAGS ?=
+
 signoff: signoff-tile signoff-unit signoff-scripts
 
 signoff-tile: tile-gds tile-views tile-views-signoff
-	$(SIGNOFF) run signoff/atn_tile.toml -j 6 --out build/signoff/atn_tile
+	$(SIGNOFF) run signoff/atn_tile.toml -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) --out build/signoff/atn_tile
 
 signoff-unit: signoff-tile unit-gds unit-views
-	$(SIGNOFF) run signoff/atn_unit.toml -j 6 --out build/signoff/atn_unit
+	$(SIGNOFF) run signoff/atn_unit.toml -j $(UNIT_SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) --out build/signoff/atn_unit
 
 signoff-scripts: signoff-unit
 	@failed=""; \
