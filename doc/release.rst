@@ -19,7 +19,9 @@ atn_tile   release run r22 (``--release``)                     9ffc308      SIGN
 atn_unit   release run r22 (``--release``)                     e1d97d6      SIGNOFF PASS
 =========  ==================================================  ===========  =================
 
-``signoff/pending`` is empty. The release runs compare their figures with
+``signoff/pending`` holds no row of the command's checks; its one row, under
+the project's own key ``clock-report``, is the open clock target below. The
+release runs compare their figures with
 ``runs/signoff.csv``, which the recorded runs wrote (the tile's in r12, the
 unit's in r21). The runs and their tool lines are in
 ``runs/r21_unit_change.rst`` and ``runs/r22_release.rst``.
@@ -65,9 +67,12 @@ What is open
 
 - Launch and capture clocks within 25 ps on every register path at SS:
   1,592 of 16,245 paths are over, worst 50.7 ps (r21).
-- ``make signoff`` has not been run end to end from a clean checkout. The
-  stages of both levels were run target by target from empty build folders
-  (the tile in r19, the unit in r20 and r21).
+- ``make signoff`` has not run to the end. Run r23 (a clean clone of commit
+  8e5c6c6, ``runs/r23_make_signoff.rst``) passed the tile's part with r19's
+  figures and stopped in the unit's change stage on DRT-1231. The release's
+  databases were built stage by stage from empty build folders (the tile in
+  r19, the unit in r20 and r21), so the release is not signed off by one
+  whole run.
 - The unit's route stage reads the tiles' views at nominal delay; only the
   change stage derates their check arcs (``doc/design_review.rst``, row 26).
 - Stuck-at fault coverage is not measured.

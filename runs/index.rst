@@ -220,3 +220,12 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - 0
      - as r12 and r21
+   * - r23
+     - both
+     - ``make signoff`` from a clean clone at 8e5c6c6: tile SIGNOFF PASS; unit routed (0 violations), change stage stopped on DRT-1231
+     - 0 (+112.7 tile; unit +17.3 at its route stage)
+     - 0
+     - +15.4 tile (FF); unit +10.0 after its route stage's repair
+     - 0
+     - tile 0; unit 0 after the route stage
+     - as r12 (tile); unit not finished

@@ -14,16 +14,24 @@ sums to the P·V matrix engine. The specification is in `doc/plan.rst` and
 
 ## Status
 
-Both levels are signed off. `signoff run` gives SIGNOFF PASS for the tile
+The design is not yet signed off as a whole: that needs one `make signoff`
+run from a clean checkout that passes at both levels, and the one run so far
+(r23) stopped in the unit's change stage. The databases built stage by stage
+pass: `signoff run` gives SIGNOFF PASS for the tile
 (whole run r12; rebuilt from an empty build folder in r19, same figures) and
-for the unit (whole run r21, recorded), with `signoff/pending` empty, and
+for the unit (whole run r21, recorded), with no row of the command's
+checks in `signoff/pending`, and
 the project's own scripts pass on the same final outputs: flat timing,
 `ir-sum`, the scan flush of all 44 chains, `vt-share`, both floorplan
 checks, the fixed latencies and the four-state reset check. The release
 runs (`signoff run --release`, r22) are listed below with their commits.
 One target of the project's own stays open: launch and capture clocks
-within 25 ps on every register path (`clock-report`, below). `make signoff`
-has not been run end to end from a clean checkout.
+within 25 ps on every register path (`clock-report`, below), listed in
+`signoff/pending` under its own key. `make signoff` from a clean clone
+(r23, commit 8e5c6c6) did not reach the end: the tile's part ended SIGNOFF
+PASS with r19's figures, and the unit's stopped in its change stage, whose
+route met DRT-1231 on two register-file scan flops that the stage does not
+name (`runs/r23_make_signoff.rst`).
 
 Where the figures come from:
 
@@ -122,11 +130,17 @@ Open:
   route, because the router stopped with DRT-1231 on their SE pins in every
   change stage route since r16, and a retry in the same session stalled at
   721 violations (r21).
-- `make signoff` has not been run end to end from a clean checkout: the
-  tile's part was (r15), and r19, r20 and r21 built both levels from an
-  empty build folder with the stages run target by target. The unit's part
-  takes about 4 hours to the change stage's end (r20, r21: 14,276 s from
-  placement), with the route and change stages on 12 threads.
+- `make signoff` has not run to the end. In r23 it ran from a clean clone of
+  commit 8e5c6c6 with an empty build folder and HOME, `make -j2` at the
+  flow's pinned threads: the tile's part (synthesis to sign-off run, about
+  71 minutes) ended SIGNOFF PASS with r19's figures and views; the unit's
+  route stage routed clean (6,846 s on 12 threads), and its change stage
+  stopped with DRT-1231 on the SI pins of two register-file scan flops,
+  then stalled in its retries. The unit's placement differs from r20's
+  (the mirroring step flipped one cell fewer), so the two flops that the
+  change stage takes up by name were not the ones that the router named
+  (three other flops in turn; stopped in the third retry to land). The
+  cause of the missing access points was not found.
 - Mutants that survive: at the tile, the top leaf of the FP32 conversion's
   leading-zero count (the accumulator never sets bit 52) and the sum's
   align-gate enable (it reloads a value that is already held); at the unit,
