@@ -41,7 +41,7 @@ UNIT_cts_INPUTS := flow/unit/cts.tcl flow/unit/geometry.tcl $(UNIT_CORNER_TCL) $
 UNIT_groute_INPUTS := flow/unit/groute.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_BUILD)/8_cts.odb
 UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
   $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/9_groute.odb
-UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
+UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/eco_route.tcl flow/unit/eco_restart.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
   $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route.odb
 UNIT_finish_INPUTS := flow/unit/finish.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) \
   $(UNIT_BUILD)/11_eco.odb
@@ -112,7 +112,32 @@ $(eval $(call unit_stage,7_place,place))
 $(eval $(call unit_stage,8_cts,cts))
 $(eval $(call unit_stage,9_groute,groute))
 $(eval $(call unit_stage,10_route,route,$(UNIT_ROUTE_THREADS),UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB)))
-$(eval $(call unit_stage,11_eco,eco,$(UNIT_ROUTE_THREADS),UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB)))
+# The change stage. When its route stops on DRT-1231 it leaves the marker 11_eco_restart,
+# the named cells in 11_eco_access.txt and its repaired database, and a new session routes
+# again from that database with those cells' nets taken up ahead (flow/unit/eco_route.tcl),
+# at most UNIT_ECO_RESTARTS times.
+UNIT_ECO_RESTARTS ?= 4
+$(UNIT_BUILD)/11_eco.odb: $(UNIT_BUILD)/stamps/eco.sha256
+	@echo "unit: eco"
+	@mkdir -p $(UNIT_BUILD)/logs
+	@rm -f $@ $(UNIT_BUILD)/11_eco_restart $(UNIT_BUILD)/11_eco_access.txt $(UNIT_BUILD)/11_eco_repaired.odb \
+	  $(UNIT_BUILD)/logs/11_eco_restart_*.log
+	@start=$$(date +%s); \
+	UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB) openroad -no_init -threads $(UNIT_ROUTE_THREADS) -exit \
+	  -log $(UNIT_BUILD)/logs/11_eco.log flow/unit/eco.tcl || test -f $(UNIT_BUILD)/11_eco_restart || exit 1; \
+	attempt=0; \
+	while [ -f $(UNIT_BUILD)/11_eco_restart ]; do \
+	  attempt=$$((attempt + 1)); \
+	  if [ $$attempt -gt $(UNIT_ECO_RESTARTS) ]; then \
+	    echo "unit: the change stage's route stopped on DRT-1231 after $(UNIT_ECO_RESTARTS) restarts"; exit 1; \
+	  fi; \
+	  echo "unit: eco restart $$attempt after $$(cat $(UNIT_BUILD)/11_eco_restart)"; \
+	  rm -f $(UNIT_BUILD)/11_eco_restart; \
+	  openroad -no_init -threads $(UNIT_ROUTE_THREADS) -exit -log $(UNIT_BUILD)/logs/11_eco_restart_$$attempt.log \
+	    flow/unit/eco_restart.tcl || test -f $(UNIT_BUILD)/11_eco_restart || exit 1; \
+	done; \
+	test -f $@ || { echo "unit: the change stage wrote no 11_eco.odb"; exit 1; }; \
+	echo "eco $(UNIT_ROUTE_THREADS) threads $$(( $$(date +%s) - start )) s, $$attempt restarts" | tee -a $(UNIT_BUILD)/logs/stage_times.txt
 $(eval $(call unit_stage,final,finish,,UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB)))
 
 # the finish stage writes the DEF and the parasitics beside the final database

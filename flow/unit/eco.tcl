@@ -10,6 +10,7 @@
 source flow/unit/corners.tcl
 source flow/unit/clock.tcl
 source flow/unit/reroute.tcl
+source flow/unit/eco_route.tcl
 read_db $unit_build/10_route.odb
 read_unit_corners
 set ::clock_tree_built 1
@@ -92,73 +93,20 @@ if {![llength $misses]} {
   report_unit_timing 11_eco_repaired
   set changed [legalize_changed $before {}]
 
-  # The router named these two scan flops' SE pins in DRT-1231 in every change
-  # stage route since r16, although neither cell changed, and the retry in the
-  # same session after the error stalled at 721 violations in r21. Their nets
-  # come off ahead of the route, as in r17's trial that routed clean.
-  set access_nets {}
-  foreach name {
-    {u_reg_file/score_scale_q\[1\]$_SDFFE_PN0P_}
-    {u_collector/g_record\[1\].g_word\[4\].word_q\[14\]$_DFF_P_}
-  } {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "unit: no cell $name"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend access_nets [$net getName]
-      }
-    }
-  }
-  puts "unit: [llength $access_nets] nets of the two scan flops taken up ahead of the route"
-  set nets [unroute_changed $before [lsort -unique $access_nets]]
+  set nets [unroute_changed $before {}]
   puts "unit: [llength $changed] cells added, resized or moved, $nets nets to route again"
   global_route -end_incremental -congestion_report_file $unit_build/reports/11_eco_congestion.rpt
-  set violations [route_changed "change stage's" $unit_build/reports/11_eco_drc.rpt]
+  # The repaired database, from which the stage starts again in a new
+  # session if the route stops on DRT-1231 (flow/unit/eco_route.tcl)
+  write_db $unit_build/11_eco_repaired.odb
+  set violations [eco_route $unit_build/reports/11_eco_drc.rpt $unit_build/11_eco_access.txt \
+    $unit_build/11_eco_restart]
   if {$violations} {
     write_db $unit_build/11_eco_failed.odb
     error "unit: $violations violations after the change stage's detailed route"
   }
 }
 
-# Take the bus index out of every net and instance name that carries it ahead
-# of a suffix: test_scan_in[37]_buffered becomes test_scan_in_37_buffered.
-# Extraction writes such a name with escaped brackets, and the timer then
-# finds no net of that name.
-set renamed 0
-foreach object [concat [$block getNets] [$block getInsts]] {
-  set name [$object getName]
-  if {[regexp {^([A-Za-z_][A-Za-z0-9_]*)\[([0-9]+)\](_[A-Za-z0-9_]+)$} $name -> base index suffix]} {
-    set new_name ${base}_${index}${suffix}
-    if {![$object rename $new_name]} {
-      error "unit: could not rename $name to $new_name"
-    }
-    incr renamed
-  }
-}
-puts "unit: $renamed names lost their bus index"
-
-# A cell that shares its name with a net stops a Verilog reader: the place
-# stage named the clock gates' enable buffer after the net that it drives,
-# test_scan_enable_gates, and gate-level simulation of r13's netlist failed on
-# it. Such a cell takes the suffix _buffer, or _cell if it is no buffer.
-set clashes 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] eq "NULL"} continue
-  set master [[$inst getMaster] getName]
-  set suffix [expr {[string match BUF* $master] ? "_buffer" : "_cell"}]
-  if {[$block findInst $name$suffix] ne "NULL" || [$block findNet $name$suffix] ne "NULL"} {
-    error "unit: $name$suffix is taken"
-  }
-  if {![$inst rename $name$suffix]} {
-    error "unit: could not rename $name to $name$suffix"
-  }
-  incr clashes
-}
-puts "unit: $clashes cells renamed apart from the net of their name"
-
+eco_rename
 write_db $unit_build/11_eco.odb
 puts "unit: wrote 11_eco.odb"
