@@ -120,7 +120,7 @@ UNIT_ECO_RESTARTS ?= 4
 $(UNIT_BUILD)/11_eco.odb: $(UNIT_BUILD)/stamps/eco.sha256
 	@echo "unit: eco"
 	@mkdir -p $(UNIT_BUILD)/logs
-	@rm -f $@ $(UNIT_BUILD)/11_eco_restart $(UNIT_BUILD)/11_eco_access.txt $(UNIT_BUILD)/11_eco_repaired.odb \
+	@rm -f $@ $(UNIT_BUILD)/11_eco_restart $(UNIT_BUILD)/11_eco_access.txt $(UNIT_BUILD)/11_eco_repaired.odb $(UNIT_BUILD)/11_eco_ndr.txt \
 	  $(UNIT_BUILD)/logs/11_eco_restart_*.log
 	@start=$$(date +%s); \
 	UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB) openroad -no_init -threads $(UNIT_ROUTE_THREADS) -exit \

@@ -96,6 +96,7 @@ if {![llength $misses]} {
   set nets [unroute_changed $before {}]
   puts "unit: [llength $changed] cells added, resized or moved, $nets nets to route again"
   global_route -end_incremental -congestion_report_file $unit_build/reports/11_eco_congestion.rpt
+  puts "unit: [eco_clear_ndrs $unit_build/11_eco_ndr.txt] clock nets routed without their non-default rule"
   # The repaired database, from which the stage starts again in a new
   # session if the route stops on DRT-1231 (flow/unit/eco_route.tcl)
   write_db $unit_build/11_eco_repaired.odb
@@ -105,6 +106,7 @@ if {![llength $misses]} {
     write_db $unit_build/11_eco_failed.odb
     error "unit: $violations violations after the change stage's detailed route"
   }
+  puts "unit: non-default rule back on [eco_restore_ndrs $unit_build/11_eco_ndr.txt] clock nets"
 }
 
 eco_rename

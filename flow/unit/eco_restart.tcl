@@ -34,6 +34,7 @@ if {$violations} {
   write_db $unit_build/11_eco_failed.odb
   error "unit: $violations violations after the change stage's detailed route"
 }
+puts "unit: non-default rule back on [eco_restore_ndrs $unit_build/11_eco_ndr.txt] clock nets"
 eco_rename
 write_db $unit_build/11_eco.odb
 puts "unit: wrote 11_eco.odb"

@@ -46,6 +46,56 @@ proc take_up_cells {names} {
   return $taken
 }
 
+# The clock tree stage gives the upper clock nets a non-default rule (128
+# rules CTS_NDR_*, 265 nets in r23) with wider spacing. The route stage ends
+# with no violation, but a route started from its saved database reads the
+# M1 and M2 shapes at the clock cells' pins against the rails by that rule:
+# r21's and r23's change stages began with 227 M1 and about 400 M2 spacing
+# markers between clock nets and VSS or VDD, all in the spine, where the
+# route stage's own check, in the session that drew those shapes, found
+# none; spacing by the kit's own rules is judged by the sign-off DRC on the
+# final layout. Those markers keep the router's workers in the spine busy in every
+# iteration, and in r23 the DRT-1231 stops came from such workers: a scan
+# flop's SI or SE pin whose wire meets the pin's M2 shape off its access
+# point (15,440 of the 20,218 pins with M2 shapes in r23's route) lies inside
+# a worker whose edge leaves the access point outside. The change stage does
+# not change a clock net, so it routes with the rules taken off and puts them
+# back afterwards. The new wires keep the kit's spacing to the clock wires,
+# though not the rule's wider one.
+proc eco_clear_ndrs {file} {
+  set out [open $file w]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      puts $out "[$net getName]\t[$rule getName]"
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  close $out
+  return $count
+}
+
+proc eco_restore_ndrs {file} {
+  set block [ord::get_db_block]
+  set in [open $file]
+  set count 0
+  while {[gets $in line] >= 0} {
+    lassign [split $line "\t"] name rule_name
+    set net [$block findNet $name]
+    set rule [$block findNonDefaultRule $rule_name]
+    if {$net eq "NULL" || $rule eq "NULL"} {
+      close $in
+      error "unit: cannot put the rule $rule_name back on the net $name"
+    }
+    $net setNonDefaultRule $rule
+    incr count
+  }
+  close $in
+  return $count
+}
+
 # One detailed route of the changed nets. On DRT-1231 the cells that the
 # router named go to the list and the marker file is written, so that the make
 # file starts again; any other failure, or DRT-1231 without a named cell, is an
