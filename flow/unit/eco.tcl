@@ -93,7 +93,9 @@ if {![llength $misses]} {
   report_unit_timing 11_eco_repaired
   set changed [legalize_changed $before {}]
 
-  set nets [unroute_changed $before {}]
+  set edge_nets [grid_edge_contact_nets $unit_build/reports/11_eco_grid_contacts.rpt]
+  puts "unit: [llength $edge_nets] nets end on a pin's shape at a routing grid line, taken up ahead of the route"
+  set nets [unroute_changed $before $edge_nets]
   puts "unit: [llength $changed] cells added, resized or moved, $nets nets to route again"
   global_route -end_incremental -congestion_report_file $unit_build/reports/11_eco_congestion.rpt
   puts "unit: [eco_clear_ndrs $unit_build/11_eco_ndr.txt] clock nets routed without their non-default rule"

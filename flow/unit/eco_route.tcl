@@ -46,6 +46,146 @@ proc take_up_cells {names} {
   return $taken
 }
 
+# The cause of those stops, read from r23's routed database: the router
+# splits its wires at the edges of its workers, which lie on the global
+# routing grid, so a route can end on a pin's shape at a grid line, away from
+# the pin's access point. A later route from the saved database gives such a
+# pin to the worker whose edge holds that end, and that worker, finding none
+# of the pin's access points inside its box, stops with DRT-1231. In r23's
+# route 47 pins (scan flops' SI, SE and D pins, whose M2 shapes run over
+# several grid lines) had a wire end on their shape at a grid line and off
+# their preferred access point; all three pins that stopped r23's change
+# stage were among them. The change stage takes up the nets of such pins
+# ahead of its route, so that the router draws them again to an access
+# point. Returns the names of those nets and writes them, with the pins, to
+# report.
+proc grid_edge_contact_nets {report} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set on_grid_x {}
+  foreach x [$grid getGridX] {
+    dict set on_grid_x $x 1
+  }
+  set on_grid_y {}
+  foreach y [$grid getGridY] {
+    dict set on_grid_y $y 1
+  }
+  # each signal pin's shapes on M1 and M2, by master
+  set pin_shapes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} continue
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ni {M1 M2}} continue
+            lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        if {[llength $shapes]} {
+          dict set pin_shapes [$master getName]/[$mterm getName] $shapes
+        }
+      }
+    }
+  }
+  set contacts {}
+  set found {}
+  set out [open $report w]
+  puts $out "# pins whose net's wire ends on the pin's shape at a global routing grid line, off the preferred access point"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set bbox [$inst getBBox]
+    set x0 [$bbox xMin]
+    set y0 [$bbox yMin]
+    foreach iterm [$inst getITerms] {
+      set key [$master getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $pin_shapes $key]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      set net_name [$net getName]
+      if {![dict exists $contacts $net_name]} {
+        dict set contacts $net_name [wire_points [$net getWire]]
+      }
+      set preferred {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        lassign [$ap getPoint] ax ay
+        dict set preferred [list [expr {$x0 + $ax}] [expr {$y0 + $ay}]] 1
+      }
+      # the pin's shapes placed: R0, MX, MY and R180 are the rows' orientations
+      set placed {}
+      foreach shape [dict get $pin_shapes $key] {
+        lassign $shape layer sx0 sy0 sx1 sy1
+        switch -- $orient {
+          R0 {set r [list $sx0 $sy0 $sx1 $sy1]}
+          MX {set r [list $sx0 [expr {$height - $sy1}] $sx1 [expr {$height - $sy0}]]}
+          MY {set r [list [expr {$width - $sx1}] $sy0 [expr {$width - $sx0}] $sy1]}
+          R180 {set r [list [expr {$width - $sx1}] [expr {$height - $sy1}] [expr {$width - $sx0}] [expr {$height - $sy0}]]}
+          default {error "unit: [$inst getName] lies in orientation $orient"}
+        }
+        lassign $r rx0 ry0 rx1 ry1
+        lappend placed [list $layer [expr {$x0 + $rx0}] [expr {$y0 + $ry0}] [expr {$x0 + $rx1}] [expr {$y0 + $ry1}]]
+      }
+      foreach point [dict get $contacts $net_name] {
+        lassign $point px py layer
+        if {![dict exists $on_grid_x $px] && ![dict exists $on_grid_y $py]} continue
+        if {[dict exists $preferred [list $px $py]]} continue
+        foreach shape $placed {
+          lassign $shape shape_layer rx0 ry0 rx1 ry1
+          if {$shape_layer eq $layer && $px >= $rx0 && $px <= $rx1 && $py >= $ry0 && $py <= $ry1} {
+            set hit [list $layer $px $py]
+            break
+          }
+        }
+        if {[info exists hit]} break
+      }
+      if {[info exists hit]} {
+        puts $out "[$inst getName]/[[$iterm getMTerm] getName] $net_name $hit"
+        dict set found $net_name 1
+        unset hit
+      }
+    }
+  }
+  close $out
+  return [dict keys $found]
+}
+
+# The points of a wire, each with its layer: the ends of its paths, and each
+# via's place on both of its layers
+proc wire_points {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  set layer ""
+  set x 0
+  set y 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+        || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      lappend points [list $x $y $layer]
+    } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lappend points [list $x $y [[$via getBottomLayer] getName]]
+      set layer [[$via getTopLayer] getName]
+      lappend points [list $x $y $layer]
+    }
+  }
+  return $points
+}
+
 # The clock tree stage gives the upper clock nets a non-default rule (128
 # rules CTS_NDR_*, 265 nets in r23) with wider spacing. The route stage ends
 # with no violation, but a route started from its saved database reads the
