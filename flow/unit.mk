@@ -39,7 +39,7 @@ UNIT_SIGNOFF_TILE_LIBS := $(UNIT_SIGNOFF_TILE_LIB) $(UNIT_SIGNOFF_TILE_LIB:_slow
 UNIT_cts_INPUTS := flow/unit/cts.tcl flow/unit/geometry.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
   $(UNIT_BUILD)/7_place.odb
 UNIT_groute_INPUTS := flow/unit/groute.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_BUILD)/8_cts.odb
-UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
+UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/eco_route.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
   $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/9_groute.odb
 UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/eco_route.tcl flow/unit/eco_restart.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
   $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route.odb

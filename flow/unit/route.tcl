@@ -3,6 +3,7 @@
 source flow/unit/corners.tcl
 source flow/unit/clock.tcl
 source flow/unit/reroute.tcl
+source flow/unit/eco_route.tcl
 read_db $unit_build/9_groute.odb
 read_unit_corners
 set ::clock_tree_built 1
@@ -200,7 +201,16 @@ set changed [legalize_changed $before $clock_buffers]
 set nets [unroute_changed $before [dict keys $changed_nets]]
 puts "unit: [llength $changed] cells added, resized or moved, $nets nets to route again"
 global_route -end_incremental -congestion_report_file $unit_build/reports/10_route_repair_congestion.rpt
+# The second route runs with the clock nets' non-default rule taken off, as
+# the change stage's does (flow/unit/eco_route.tcl): with the rule on, r23's
+# second route spent 11.5 and 12.0 minutes in its first two iterations for
+# 1,621 changed nets, and the change stage's route in r24, 4.6 minutes each
+# for 2,873 nets once the rule was off (r23's, with the rule on: 13.1 for its
+# first). The clock nets that the balance above changed are then drawn with
+# the kit's spacing, not the rule's.
+puts "unit: [eco_clear_ndrs $unit_build/10_route_ndr.txt] clock nets routed without their non-default rule"
 set violations [route_changed second $unit_build/reports/10_route_drc.rpt]
+puts "unit: non-default rule back on [eco_restore_ndrs $unit_build/10_route_ndr.txt] clock nets"
 
 # Keep a failed route apart, so that make never takes it for the stage's result.
 if {$violations} {
