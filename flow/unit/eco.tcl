@@ -55,12 +55,20 @@ foreach row {0 1 2 3} {
   puts [format "unit: tap %d, tiles %.1f ps before the registers on the extraction" $row [tile_gap $row]]
 }
 
+# Setup is repaired to 30 ps, not to the route stage's 10. The port budgets
+# count from the unit's own mean register clock here and from the flat
+# layout's, the tiles' registers included, in flat timing: in r24 the same
+# path from prob_ready into the collector's prob_data[11] met by 15.8 ps here
+# (reference 492.9 ps at SS) and missed by 4.8 ps flat (reference 517.0 ps),
+# a difference of about 21 ps that the unit's own timing cannot see.
+set setup_margin 30
+
 # what misses
 set misses {}
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
-  if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 0.0} {
-    lappend misses "$corner setup"
+  if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $setup_margin} {
+    lappend misses "$corner setup under $setup_margin ps"
   }
   if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 0.0} {
     lappend misses "$corner hold"
@@ -78,13 +86,13 @@ if {$loads} {
 if {![llength $misses]} {
   puts "unit: nothing misses on the extraction, so nothing changes"
 } else {
-  # Repair on the extraction with the route stage's margins, and route the
-  # changed nets again.
+  # Repair on the extraction, setup to the margin above and hold and slews
+  # with the route stage's margins, and route the changed nets again.
   puts "unit: misses on the extraction: [join $misses {, }]"
   global_route -start_incremental
   set before [note_cells]
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 200 -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_iterations 200 -skip_last_gasp -verbose
   foreach margin {0 10} {
     if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 30 -max_buffer_percent 10 -verbose} message]} {
       puts "unit: hold repair to $margin ps stopped: $message"
