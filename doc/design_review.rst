@@ -266,9 +266,22 @@ run that covers it. Bench runs are named by their plusargs in
        r17); since commit d7ee950 it takes up the nets of every named cell
        and routes again. That retry stalled at 721 violations in r21, so the
        change stage now takes up the nets of both named flops before its
-       route (commit edb5c4c), as a trial in r17 did for one of them.
+       route (commit edb5c4c), as a trial in r17 did for one of them. In
+       r23 the placement differed and the router named three other flops.
+       The cause, read from r23's route: the router splits its wires at its
+       workers' edges, on the global routing grid, and a wire that ends on
+       a pin's shape at a grid line, off the pin's access point, stops a
+       later route whose worker edge lies there. The change stage now takes
+       up the nets of every such pin ahead of its route (47 in r23, the
+       three named flops among them; commit b80c422), routes with the clock
+       nets' non-default rule off and puts it back (commit a7aedb5), and on
+       a DRT-1231 that this misses starts again in a new session from its
+       repaired database (commit 7278049). The route stage's second route
+       also runs with the rule off (commit 73a1634), which no run has
+       exercised yet.
      - runs r16, r17 and r20; run r21: the change stage routed 2,225 nets
-       clean in 3,942 s with no DRT-1231
+       clean in 3,942 s with no DRT-1231; run r24: on r23's route, 2,873
+       nets clean in 748 s with no DRT-1231 and no restart
    * - 26
      - The tiles' timing views hold nominal delays: ``write_timing_model``
        leaves the SDC's 5% derates out, and at the unit a macro's check arcs

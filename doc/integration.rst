@@ -299,9 +299,11 @@ These stand open at run r21:
   unit on the tile views.
 - Mutants survive at both levels (29 of 30 and 19 of 20 at the tile, 30 of 30
   and 18 of 20 at the unit), above the bars of 26 of 30 and 14 of 20.
-- ``make signoff`` has not run to the end: from a clean clone (r23) the
-  tile's part passed and the unit's change stage stopped on DRT-1231 in its
-  route.
+- ``make signoff`` has not run to the end from a clean clone at one commit:
+  r23's clone stopped in the unit's change stage on DRT-1231; carried on at
+  later commits (r24, r25) with the change stage's fix, both levels ended
+  SIGNOFF PASS and the project's scripts passed but for the launch and
+  capture clock target (``runs/r24_change_stage.rst``).
 - A change after routing costs the router a pass over the whole unit (about
   an hour on 12 threads in r21).
 

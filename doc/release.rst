@@ -69,7 +69,9 @@ What is open
   1,592 of 16,245 paths are over, worst 50.7 ps (r21).
 - ``make signoff`` has not run to the end. Run r23 (a clean clone of commit
   8e5c6c6, ``runs/r23_make_signoff.rst``) passed the tile's part with r19's
-  figures and stopped in the unit's change stage on DRT-1231. The release's
+  figures and stopped in the unit's change stage on DRT-1231; the later
+  runs r24 and r25 carried that clone on after the change stage's fix and
+  are not part of this release (``runs/r24_change_stage.rst``). The release's
   databases were built stage by stage from empty build folders (the tile in
   r19, the unit in r20 and r21), so the release is not signed off by one
   whole run.

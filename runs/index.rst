@@ -229,3 +229,21 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - tile 0; unit 0 after the route stage
      - as r12 (tile); unit not finished
+   * - r24
+     - unit
+     - r23's clone at b80c422: change stage on r23's route (grid-line wire ends taken up, clock rule off), routed clean in 748 s; unit SIGNOFF PASS; flat timing FAIL
+     - 0 (+21.1 at SS; flat -4.8 on ``prob_ready``)
+     - 0 (flat -13.9)
+     - +2.3 (SS), +5.3 (FF)
+     - 0
+     - 0
+     - 5,967 cell area, 99,643 die
+   * - r25
+     - both
+     - r23's clone at d7dc4eb, route stage kept (``make -o``): change stage with setup to 30 ps, clean in 893 s; tile and unit SIGNOFF PASS; scripts below
+     - 0 (+29.2 at SS)
+     - 0
+     - +2.3 (SS), +5.3 (FF)
+     - 0
+     - 0
+     - 5,967.1 cell area, 99,643 die
