@@ -21,7 +21,7 @@ and for the unit (recorded), with no row of the command's checks in
 `signoff/pending`, and the project's own scripts passed on the same final
 outputs: flat timing, `ir-sum`, the scan flush of all 44 chains,
 `vt-share`, both floorplan checks, the fixed latencies and the four-state
-reset check. r25 is r23's clean clone carried on: its tile and its unit's
+reset check; `clock-report` failed on the target below. r25 is r23's clean clone carried on: its tile and its unit's
 stages up to the route stage ran from an empty build folder at commit
 8e5c6c6 (r23), its unit's change stage and all after it at commit d7dc4eb
 (`runs/r24_change_stage.rst`). The change stage's route, which stopped on
