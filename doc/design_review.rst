@@ -277,11 +277,13 @@ run that covers it. Bench runs are named by their plusargs in
        nets' non-default rule off and puts it back (commit a7aedb5), and on
        a DRT-1231 that this misses starts again in a new session from its
        repaired database (commit 7278049). The route stage's second route
-       also runs with the rule off (commit 73a1634), which no run has
-       exercised yet.
+       also runs with the rule off (commit 73a1634); in r26 it routed 926
+       nets clean in 4,781 s, no faster than r23's with the rule on.
      - runs r16, r17 and r20; run r21: the change stage routed 2,225 nets
        clean in 3,942 s with no DRT-1231; run r24: on r23's route, 2,873
-       nets clean in 748 s with no DRT-1231 and no restart
+       nets clean in 748 s with no DRT-1231 and no restart; run r26
+       (``make signoff`` from a clean clone): 33 such nets taken up, 2,466
+       nets clean in 665 s with no DRT-1231 and no restart
    * - 26
      - The tiles' timing views hold nominal delays: ``write_timing_model``
        leaves the SDC's 5% derates out, and at the unit a macro's check arcs
@@ -297,4 +299,6 @@ run that covers it. Bench runs are named by their plusargs in
        check of the tiles' boundary.
      - run r21 (change stage: FF hold -14.8 ps derated against -7.4 ps on
        the views, repaired to +10.0 ps); flat timing on r21's final
-       outputs: FF hold +4.5 ps
+       outputs: FF hold +4.5 ps; run r26: change stage FF hold -17.1 ps
+       derated, repaired to +10.0 ps, flat FF hold +3.6 ps on
+       ``u_tile0/bc_tile_q[2]``

@@ -299,11 +299,14 @@ These stand open at run r21:
   unit on the tile views.
 - Mutants survive at both levels (29 of 30 and 19 of 20 at the tile, 30 of 30
   and 18 of 20 at the unit), above the bars of 26 of 30 and 14 of 20.
-- ``make signoff`` has not run to the end from a clean clone at one commit:
-  r23's clone stopped in the unit's change stage on DRT-1231; carried on at
-  later commits (r24, r25) with the change stage's fix, both levels ended
-  SIGNOFF PASS and the project's scripts passed but for the launch and
-  capture clock target (``runs/r24_change_stage.rst``).
+- ``make signoff`` ran once from a clean clone at one commit (r26, commit
+  208988c, ``runs/r26_make_signoff.rst``): both levels ended SIGNOFF PASS
+  and the project's scripts passed but for the launch and capture clock
+  target, so ``make signoff`` ends with an error on that target. Flat hold
+  at FF was +3.6 ps on a tile input in that run.
+- The unit's flow does not repeat bit for bit at 8 threads (its detailed
+  placement's mirroring differs by a few cells), so a rebuild gives near,
+  not equal, figures.
 - A change after routing costs the router a pass over the whole unit (about
   an hour on 12 threads in r21).
 

@@ -67,14 +67,12 @@ What is open
 
 - Launch and capture clocks within 25 ps on every register path at SS:
   1,592 of 16,245 paths are over, worst 50.7 ps (r21).
-- ``make signoff`` has not run to the end. Run r23 (a clean clone of commit
-  8e5c6c6, ``runs/r23_make_signoff.rst``) passed the tile's part with r19's
-  figures and stopped in the unit's change stage on DRT-1231; the later
-  runs r24 and r25 carried that clone on after the change stage's fix and
-  are not part of this release (``runs/r24_change_stage.rst``). The release's
-  databases were built stage by stage from empty build folders (the tile in
-  r19, the unit in r20 and r21), so the release is not signed off by one
-  whole run.
+- The release's databases were built stage by stage from empty build
+  folders (the tile in r19, the unit in r20 and r21), so this release is
+  not signed off by one whole run. ``make signoff`` later ran end to end
+  from a clean clone of commit 208988c (r26, ``runs/r26_make_signoff.rst``)
+  with SIGNOFF PASS at both levels; r26's outputs are not part of this
+  release.
 - The unit's route stage reads the tiles' views at nominal delay; only the
   change stage derates their check arcs (``doc/design_review.rst``, row 26).
 - Stuck-at fault coverage is not measured.

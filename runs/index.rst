@@ -247,3 +247,12 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - 0
      - 5,967.1 cell area, 99,643 die
+   * - r26
+     - both
+     - ``make signoff`` from a clean clone at 208988c, end to end in 5 h 16 min: tile and unit SIGNOFF PASS; scripts pass but ``clock-report`` (792 of 16,247 paths over 25 ps, worst 44.4)
+     - 0 (+112.7 tile; unit +32.3 at SS; flat +11.7)
+     - 0
+     - tile +15.4 (FF); unit +6.7 (SS), +7.8 (FF); flat +3.6 (FF)
+     - 0
+     - 0
+     - 5,950.5 cell area, 99,643 die (unit)

@@ -17,16 +17,16 @@ atn_tile,wire_length_um,154695
 atn_unit,bench_key_interval_cycles,8
 atn_unit,bench_power_from_ns,7748.7
 atn_unit,bench_power_to_ns,10441.7
-atn_unit,cell_area_um2,5967.13
+atn_unit,cell_area_um2,5950.55
 atn_unit,core_area_um2,99511.4
 atn_unit,die_area_um2,99643.2
 atn_unit,excepted_endpoints,5006
 atn_unit,exceptions,25
-atn_unit,hold_slack_ns,0.002288
+atn_unit,hold_slack_ns,0.006665
 atn_unit,max_delays_ns,1.111
 atn_unit,period_ns,1.111
-atn_unit,power_mw,114.335
-atn_unit,setup_slack_ns,0.029239
+atn_unit,power_mw,114.291
+atn_unit,setup_slack_ns,0.032268
 atn_unit,synth_cells,30390
 atn_unit,timed_endpoints,33510
-atn_unit,wire_length_um,373033
+atn_unit,wire_length_um,372383

@@ -10,40 +10,31 @@ sums to the P·V matrix engine. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
 ![Routed tile (r19)](runs/r19_tile_routed.png)
-![Routed unit (r25)](runs/r25_unit_routed.png)
+![Routed unit (r26)](runs/r26_unit_routed.png)
 
 ## Status
 
-The design is not yet signed off as a whole: that needs one `make signoff`
-run from a clean checkout, at one commit, that passes at both levels. The
-latest databases pass: in r25 `signoff run` gave SIGNOFF PASS for the tile
-and for the unit (recorded), with no row of the command's checks in
+`make signoff` ran once from a clean clone of commit 208988c, with an
+empty build folder and an empty HOME, end to end at the flow's pinned
+thread counts (run r26, `runs/r26_make_signoff.rst`, 5 h 16 min). `signoff
+run` gave SIGNOFF PASS for the tile and for the unit (recorded to
+`runs/signoff.csv`), with no row of the command's checks in
 `signoff/pending`, and the project's own scripts passed on the same final
 outputs: flat timing, `ir-sum`, the scan flush of all 44 chains,
 `vt-share`, both floorplan checks, the fixed latencies and the four-state
-reset check; `clock-report` failed on the target below. r25 is r23's clean clone carried on: its tile and its unit's
-stages up to the route stage ran from an empty build folder at commit
-8e5c6c6 (r23), its unit's change stage and all after it at commit d7dc4eb
-(`runs/r24_change_stage.rst`). The change stage's route, which stopped on
-DRT-1231 in r23, now takes up ahead the nets whose wire ends on a pin at a
-global routing grid line, the cause found in r23's route, and routed clean
-in r24 and r25 with no restart. One target of the project's own stays
-open: launch and capture clocks within 25 ps on every register path
-(`clock-report`, below), listed in `signoff/pending` under its own key.
+reset check. `clock-report` failed on the one target of the project's own
+that stays open: launch and capture clocks within 25 ps on every register
+path (below), listed in `signoff/pending` under its own key. So `make
+signoff` itself ends with an error, in `signoff-scripts`, on that target.
 The release runs (`signoff run --release`, r22) of release 1.0 are listed
-below with their commits.
+below with their commits; release 1.0 predates r26.
 
 Where the figures come from:
 
-- tile: r12 with the flow of commit 0d7fa15 and the landings and power
-  window of commit 908241b; r19 and r23 built it again from synthesis in an
-  empty build folder (the flow of commits 9460006 and 8e5c6c6) and gave
-  r12's figures; r25's sign-off run of r23's tile at commit d7dc4eb gave
-  them again.
-- unit: r23 built it from synthesis in an empty build folder at commit
-  8e5c6c6 up to its route stage; r25 ran the change stage of commit d7dc4eb
-  on that route, then fill, GDS, views, the whole sign-off run with
-  `--record` and the project's scripts (`runs/r24_change_stage.rst`).
+- tile and unit: r26, `make signoff` from a clean clone of commit 208988c
+  (later commits change only documents and `runs/`). The tile's netlist
+  and views equal r23's byte for byte, and its sign-off figures equal
+  r12's.
 - release 1.0 (`doc/release.rst`, tag `v1.0`): runs r20 and r21, release
   runs r22 (`runs/r22_release.rst`), the tile's at commit 9ffc308 and the
   unit's at commit e1d97d6, both SIGNOFF PASS.
@@ -54,25 +45,25 @@ given in its commit message.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, tile | 1111 ps at SS, 5% OCV, 33 ps uncertainty | +112.7 ps worst slack, routed and extracted, signoff | r12, r19 |
-| core clock, unit | as above | +29.2 ps at SS on the tiles' views; flat +3.4 ps (`flat-timing`, func SS) | r25 |
-| hold, tile | 8 ps uncertainty, SS and FF | +15.4 ps (FF), signoff | r12, r19 |
-| hold, unit | as above | +2.3 ps at SS and +5.3 ps at FF on the tiles' views (SS: the scan input port `test_scan_in[35]`); flat +5.3 ps (func and shift, FF) | r25 |
-| slew, unit | 0.32 ns (SDC) | no pin over (r25), worst 0.285 ns at SS (r24) | r24, r25 |
-| launch to capture clock, unit | at most 25 ps on every register path at SS after routing | not met: 1,423 of 16,247 paths over, worst 59.0 ps (`clock-report`; r21: 1,592, worst 50.7 ps) | r25 |
+| core clock, tile | 1111 ps at SS, 5% OCV, 33 ps uncertainty | +112.7 ps worst slack, routed and extracted, signoff | r12, r19, r26 |
+| core clock, unit | as above | +32.3 ps at SS on the tiles' views (`prob_ready` into the collector's `prob_data`); flat +11.7 ps (`flat-timing`, func SS) | r26 |
+| hold, tile | 8 ps uncertainty, SS and FF | +15.4 ps (FF), signoff | r12, r19, r26 |
+| hold, unit | as above | +6.7 ps at SS and +7.8 ps at FF on the tiles' views (SS: the scan input port `test_scan_in[35]`); flat +3.6 ps (func and shift, FF, on a tile input) | r26 |
+| slew, unit | 0.32 ns (SDC) | no pin over, worst 0.285 ns at SS | r26 |
+| launch to capture clock, unit | at most 25 ps on every register path at SS after routing | not met: 792 of 16,247 paths over, worst 44.4 ps (`clock-report`; r25: 1,423, worst 59.0 ps; r21: 1,592, worst 50.7 ps) | r26 |
 | key interval | at most 8.0 cycles | 8.0 (workload and every-maximum-rising runs) | bench, r21 |
 | fixed latencies | cos/sin within 11 cycles, probability within 14 | 11 and 14 cycles at every tile port (RTL) | `latency-test` |
-| tile cells | at most 52,000 (estimate 26,000) | 42,407 synthesized, 45,559 routed (taps and fill left out) | r12 |
-| unit's own cells | at most 32,000 (estimate 16,000) | 30,390 synthesized, 41,067 placed (`vt-share`, taps and fill left out) | r25 |
-| all levels | about 224,000 placed cells (estimate) | 405,539 placed (eight tiles of 45,559 and the unit's 41,067, taps and fill left out; `vt-share`) | r25 |
+| tile cells | at most 52,000 (estimate 26,000) | 42,407 synthesized, 45,559 routed (taps and fill left out) | r12, r26 |
+| unit's own cells | at most 32,000 (estimate 16,000) | 30,390 synthesized, 40,839 placed (`vt-share`, taps and fill left out) | r26 |
+| all levels | about 224,000 placed cells (estimate) | 405,311 placed (eight tiles of 45,559 and the unit's 40,839, taps and fill left out; `vt-share`) | r26 |
 | tile utilization | 58% at the start | 57.5% (97.2 um square), 62.8% routed | r02, r12 |
 | channels | at most 12 um | 6.48 um | r03 |
-| SLVT share | at most 35% of cells | 0% (LVT only), both final databases | r25 |
-| power | peak-load workload at SS, SRAM at 4 mW | tile 11.58 mW over the key stream; unit 114.33 mW with its eight tiles | r12, r25 |
+| SLVT share | at most 35% of cells | 0% (LVT only), both final databases | r26 |
+| power | peak-load workload at SS, SRAM at 4 mW | tile 11.58 mW over the key stream; unit 114.29 mW with its eight tiles | r12, r26 |
 | IR drop, tile | 1.0% tile share | worst rail 0.603% (3.80 mV) over the key stream | r12 |
-| IR drop, unit and sum | 1.4% unit, 2.4% in sum at peak load (3.0% at 1.25 times) | unit 0.821% on VDD (u_tile0); sum 1.382% at peak load and 1.727% at 1.25 times on VDD, 1.189% and 1.487% on VSS (`ir-sum`) | r25 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs checks pass at both levels | r25 |
-| die area | tile at most 9,450 um2, unit at most 99,650 um2 | 9,447.8 and 99,643 um2 | r25 |
+| IR drop, unit and sum | 1.4% unit, 2.4% in sum at peak load (3.0% at 1.25 times) | unit 0.821% on VDD (u_tile0); sum 1.382% at peak load and 1.727% at 1.25 times on VDD, 1.189% and 1.487% on VSS (`ir-sum`) | r26 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs checks pass at both levels | r26 |
+| die area | tile at most 9,450 um2, unit at most 99,650 um2 | 9,447.8 and 99,643 um2 | r26 |
 
 Closed:
 
@@ -82,28 +73,32 @@ Closed:
   broadcast inputs, gate-level simulation of the bench included.
   `make signoff-tile` from a clean clone gave the same database, netlist and
   views (r15).
-- The unit: SIGNOFF PASS in its whole sign-off runs (r21, r24, r25) and its
+- `make signoff` from a clean clone at one commit (r26, commit 208988c,
+  5 h 16 min): SIGNOFF PASS at both levels and every project script but
+  `clock-report` passing on the same final outputs.
+- The unit: SIGNOFF PASS in its whole sign-off runs (r21, r24, r25, r26) and its
   release run (r22): setup, hold, slews and loads at SS, TT and FF in both modes, port
   skew, placement, grid, macros, routing, DRC, LVS, power, IR, parasitics,
   SDC, constraints, exceptions, crossings, structure, size, equivalence to
   the synthesized netlist and to the RTL, gate-level simulation of the
   bench on both netlists, mutants, levels and goals.
 - Flat timing of the unit with both levels' final netlists and sign-off
-  SPEFs (`flat-timing`, func and shift at SS and FF): setup +3.4 ps, hold
-  +5.3 ps (r25; r24 missed setup by 4.8 ps on `prob_ready`, and the change
+  SPEFs (`flat-timing`, func and shift at SS and FF): setup +11.7 ps, hold
+  +3.6 ps (r26; r24 missed setup by 4.8 ps on `prob_ready`, and the change
   stage now repairs setup to 30 ps).
 - The bench's twelve runs pass on the RTL at both levels, and cover 99.8% of
   the RTL's lines and 99.4% of its branches. Coverage and mutants run in CI.
 - Mutants pass at both levels: 29 of 30 and 19 of 20 at the tile (r12), all
-  30 and 18 of 20 at the unit (r21), against bars of 26 of 30 and 14 of 20.
+  30 and 18 of 20 at the unit (r21; the same in r26), against bars of 26 of
+  30 and 14 of 20.
 - The scan flush shifts a pattern through all 44 chains of the routed tile
-  and unit (r25's final databases).
+  and unit (r26's final databases).
 - Both fixed latencies, measured at every tile's ports in `latency-test`,
   are 11 and 14 cycles.
-- The floorplan checks pass on the final databases of both levels (r25),
+- The floorplan checks pass on the final databases of both levels (r26),
   and the SLVT share is 0% on both.
 - The sum of the tile's and the unit's drop (`ir-sum`) is within 2.4% at peak
-  load and 3.0% at 1.25 times on both rails (r25).
+  load and 3.0% at 1.25 times on both rails (r26).
 - The early sign-off run passes on the placed tile and on the unit.
 - The reference model's own check, the memory BIST against four planted SRAM
   faults, and the four-state reset check in Icarus pass. The memory BIST's
@@ -113,42 +108,33 @@ Closed:
 Open:
 
 - Launch and capture clocks within 25 ps on every register path at SS after
-  routing: not met. On r25's final database (`clock-report`, sign-off
-  extraction), 1,423 of 16,247 paths are over, worst 59.0 ps (r21: 1,592,
-  worst 50.7 ps), mostly scan
+  routing: not met. On r26's final database (`clock-report`, sign-off
+  extraction), 792 of 16,247 paths are over, worst 44.4 ps (r25: 1,423,
+  worst 59.0 ps; r21: 1,592, worst 50.7 ps), mostly scan
   stitches between free and gated registers (r20's route stage: 1,421, worst
   50.6 ps; r14: 2,707, worst 77.5 ps). Three trees were built to it (r11's
   trial per clock gate, r14, r20); what limits it is the spread within the
   gated groups and the estimate of the changed clock nets.
-- Hold buffers: 8,509 on r25's final database (`clock-report`): 2,507 on
-  tile inputs, 3,932 on scan inputs, 2,070 on data inputs. The change stage
-  added 1,610 of them, repairing against the tiles' derated check arcs.
-- Margins are thin: the unit's hold at SS is +2.3 ps (a scan input port
-  path) and flat setup +3.4 ps (r25). The change stage's setup repair
-  stopped at +22.1 ps with 11 endpoints under its 30 ps margin, since it
-  repairs 10% of them in a pass.
+- Hold buffers: 8,332 on r26's final database (`clock-report`): 2,295 on
+  tile inputs, 4,148 on scan inputs, 1,889 on data inputs. The change stage
+  added 1,546 of them, repairing against the tiles' derated check arcs.
+- Margins are thin: the unit's hold at SS is +6.7 ps (a scan input port
+  path) and flat hold +3.6 ps at FF on a tile input, where the change stage
+  had repaired to 10 ps on the derated views (r26). In r25 the change
+  stage's setup repair stopped at +22.1 ps with 11 endpoints under its
+  30 ps margin, since it repairs 10% of them in a pass; in r26 setup was
+  above the margin and no setup repair ran.
 - The tiles' views hold nominal delays (`write_timing_model` leaves the
   SDC's derates out), so the unit's route stage and sign-off read a tile
   input's hold about 5.7% short; the change stage derates the tiles' check
   arcs before its repair, and flat timing checks the boundary
   (`doc/design_review.rst`, row 26). The route stage does not derate them
   yet.
-- `make signoff` has not run to the end from a clean clone at one commit.
-  r23 ran it from a clean clone of commit 8e5c6c6 (empty build folder and
-  HOME, `make -j2`, the flow's pinned threads): the tile's part (about 71
-  minutes) ended SIGNOFF PASS with r19's figures, the unit's route stage
-  routed clean (6,846 s on 12 threads), and its change stage stopped on
-  DRT-1231. The cause, read from r23's route: the router splits its wires
-  at its workers' edges on the global routing grid, and a wire that ends
-  on a pin's shape at a grid line, off the pin's access point, stops a
-  later route (`doc/design_review.rst`, row 25). The change stage now
-  takes such nets up ahead of its route, routes with the clock tree's
-  non-default rule off, and starts again in a new session if DRT-1231
-  still comes; on r23's route it routed clean in 748 s (r24) and 893 s
-  (r25). r24 and r25 carried r23's clone on at later commits
-  (`runs/r24_change_stage.rst`), so their databases come from the stages of
-  three commits. Commit 73a1634 also takes the rule off for the route
-  stage's second route; no route stage has run with it yet.
+- `make signoff` ends with an error while `clock-report` fails on the
+  open target above, although both sign-off runs pass (r26).
+- The unit's placement does not repeat bit for bit at 8 threads
+  (`optimize_mirroring` mirrored 11,810 cells in r26 and 11,808 in r23), so
+  each run of the unit's flow gives near, not equal, figures.
 - Mutants that survive: at the tile, the top leaf of the FP32 conversion's
   leading-zero count (the accumulator never sets bit 52) and the sum's
   align-gate enable (it reloads a value that is already held); at the unit,
@@ -157,11 +143,15 @@ Open:
   that changes them while its request is pending could see, and the register
   port's protocol forbids that), and the tile sum's slot compare stuck at 1,
   which is always true at ROWS_PER_TILE = 1, so no test can catch it (r21).
-- The unit's route stage takes about two hours (6,846 s in r23: 2,920 s
-  for the first route, 3,809 s for the second, whose first two iterations
-  took 11 and 12 minutes with the clock rule on, and a later one 27
-  minutes, mostly on one thread). The change stage's route, with the rule off, took 748 s for
-  2,873 nets (r24), against 3,942 s for 2,225 in r21.
+- The unit's route stage takes two to three hours: 11,425 s in r26 (6,512 s
+  for the first route, 4,781 s for the second), 6,846 s in r23. In r26 four
+  late router iterations ("guides tiles") took 74 minutes on one thread
+  with 4 or fewer violations left; where those lay was not found. Taking
+  the clock rule off for the second route (commit 73a1634, first run in
+  r26) did not shorten it: iteration 0 took 15.4 minutes for 926 nets,
+  against 11 with the rule on for 1,621 in r23. The change stage's route,
+  with the rule off, took 665 s for 2,466 nets (r26), against 3,942 s for
+  2,225 in r21.
 - Stuck-at fault coverage is not measured: fault-dft's ATPG did not finish
   its first batch of patterns on the tile's netlist within an hour.
 
