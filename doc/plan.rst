@@ -505,6 +505,16 @@ south, the northmost ports taking the north band. A chain runs west along the
 upper half of its band and back east along the lower half, in columns 2 um wide
 that alternate up and down, so that it starts and ends near the east edge.
 
+Once the clock tree is built, each chain is stitched again in the tree's
+order, from its present head. The walk starts at the chain's scan input
+buffer and, below each net of the tree, takes the nearest register or branch
+next, so that the flops under one leaf buffer follow one another and a shift
+link crosses to another branch only where the chain must. Each chain keeps
+its flops, so its length and its end driver stay as they were. In r27 the
+order cut the tile's links across clock nets from 1,665 to 468 and the clock
+tree stage's hold buffers from 1,142 to 80, at about 1.7 times the wire of
+the shift links.
+
 SDFH has only an inverting output, so in shift each flop takes the inverse of
 the one before it. A flop at an odd position along its chain, counted from 0 at
 ``test_scan_in``, therefore holds the inverse of the bit shifted in. A chain of
@@ -754,7 +764,9 @@ flops into chain 43. The second stage of each reset synchronizer has an
 asynchronous clear and no scan twin, so it keeps its cell and joins the head
 of the shortest chain of its clock behind an AO22 mux that takes the chain's
 input while ``test_scan_enable`` is high. The chain's end driver changes
-between buffer and inverter to keep the chain upright. Each tile's chains run
+between buffer and inverter to keep the chain upright. After the clock tree
+is built, the chains are stitched again in the tree's order, as in the tile,
+with each chain's flops, head and end driver kept. Each tile's chains run
 from ``test_scan_in[4t + c]`` to the tile's own ports and back to
 ``test_scan_out[4t + c]``.
 

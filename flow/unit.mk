@@ -36,7 +36,7 @@ UNIT_place_INPUTS := flow/unit/place.tcl $(UNIT_TCL) flow/common/scan.tcl $(UNIT
 UNIT_CORNER_TCL := flow/unit/corners.tcl flow/common/kit.tcl
 UNIT_TILE_LIBS := $(UNIT_TILE_LIB) $(UNIT_TILE_LIB:_slow.lib=_fast.lib)
 UNIT_SIGNOFF_TILE_LIBS := $(UNIT_SIGNOFF_TILE_LIB) $(UNIT_SIGNOFF_TILE_LIB:_slow.lib=_fast.lib)
-UNIT_cts_INPUTS := flow/unit/cts.tcl flow/unit/geometry.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
+UNIT_cts_INPUTS := flow/unit/cts.tcl flow/unit/geometry.tcl flow/unit/clock.tcl flow/common/scan_order.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
   $(UNIT_BUILD)/7_place.odb
 UNIT_groute_INPUTS := flow/unit/groute.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_BUILD)/8_cts.odb
 UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/eco_route.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \

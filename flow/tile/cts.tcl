@@ -35,6 +35,17 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Restitch each chain along the tree. The scan stage stitched by location
+# before placement, so a shift link often joined registers under different
+# leaf buffers, and hold repair buffered 950 scan and data endpoints here
+# (1,142 buffers). Each chain keeps its flops, length and end polarity.
+source flow/common/scan_order.tcl
+lassign [scan_order_chains {test_scan_in[0] test_scan_in[1] test_scan_in[2] test_scan_in[3]} clk_core] \
+  crossings_before crossings_after
+puts "tile: scan links across clock nets, $crossings_before before the order and $crossings_after after"
+estimate_parasitics -placement
+repair_design
+
 # legalize the clock buffers
 detailed_placement
 

@@ -125,6 +125,21 @@ $sram_clock connect [[$best findITerm CLK] getNet]
 puts [format "unit: SRAM clock on [[[$best findITerm CLK] getNet] getName], from [$best getName] %.1f um away" \
   [ord::dbu_to_microns $best_distance]]
 
+# Restitch each chain along the tree that now exists. The placement stage
+# stitched by location, so a shift link often joined registers under
+# different gates and leaf buffers, and in r26 4,148 of the unit's hold
+# buffers served scan inputs. Each chain keeps its flops, so its length and
+# its end driver's polarity stay as stitched.
+source flow/common/scan_order.tcl
+set chains {}
+for {set chain 32} {$chain < 44} {incr chain} {
+  lappend chains test_scan_in\[$chain\]
+}
+lassign [scan_order_chains $chains {clk_core clk_reg}] crossings_before crossings_after
+puts "unit: scan links across clock nets, $crossings_before before the order and $crossings_after after"
+estimate_parasitics -placement
+repair_design
+
 # legalize the clock buffers
 estimate_parasitics -placement
 detailed_placement
