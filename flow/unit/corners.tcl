@@ -34,6 +34,23 @@ proc unit_corner_setup {} {
   # that hold check, or hold repair spends its whole buffer budget on it.
   # Sign-off holds both controls by case analysis.
   set_false_path -hold -from [get_ports {test_mode test_scan_enable}] -to [get_clocks clk_reg]
+
+  # write_timing_model leaves the SDC's derates out, so the tiles' check arcs
+  # hold nominal delays. Inside the tile, flat timing derates the clock path
+  # to the input register by 1.05 and the data path to it by 0.95, so the
+  # same hold check reads about 5.7% more: on bc_sin[38] at FF the view gives
+  # 131.0 ps and the tile, timed alone with its derates, 138.5 ps (the tile's
+  # final database and SPEF at commit 300f241). Setup is the other way round
+  # (-109.8 ps in the view, about -102 ps derated). Every stage times the
+  # tiles' check arcs derated by those ratios, so that the route stage
+  # repairs what the change stage and flat timing read. A positive setup arc
+  # (at most +9.7 ps, SS) is made up to 0.7 ps shorter by the same factor.
+  set tile_cells [get_lib_cells -quiet */atn_tile]
+  if {[llength $tile_cells] != 2} {
+    error "unit: expected the tile's slow and fast views, found [llength $tile_cells]"
+  }
+  set_timing_derate -cell_check -early 1.06 $tile_cells
+  set_timing_derate -cell_check -late 0.93 $tile_cells
   set_kit_dont_use
   set_kit_wire_rc
   set_layer_rc -layer M8 -resistance 8.4e-3

@@ -18,23 +18,6 @@ unit_corner_setup
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# write_timing_model leaves the SDC's derates out, so the tiles' check arcs
-# hold nominal delays. Inside the tile, flat timing derates the clock path to
-# the input register by 1.05 and the data path to it by 0.95, so the same hold
-# check reads about 5.7% more: on bc_sin[38] at FF the view gives 131.0 ps
-# and the tile, timed alone with its derates, 138.5 ps (the tile's final
-# database and SPEF at commit 300f241). Setup is the other way round (-109.8
-# ps in the view, about -102 ps derated). The change stage repairs against
-# the tiles' check arcs derated by those ratios, so that what it repairs is
-# what flat timing reads. A positive setup arc (at most +9.7 ps, SS) is made
-# up to 0.7 ps shorter by the same factor.
-set tile_cells [get_lib_cells -quiet */atn_tile]
-if {[llength $tile_cells] != 2} {
-  error "unit: expected the tile's slow and fast views, found [llength $tile_cells]"
-}
-set_timing_derate -cell_check -early 1.06 $tile_cells
-set_timing_derate -cell_check -late 0.93 $tile_cells
-puts "unit: the tiles' hold arcs derated by 1.06 and their setup arcs by 0.93"
 file mkdir $unit_build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
