@@ -4,7 +4,7 @@ include flow/common/orfs.mk
 
 UNIT_BUILD := build/atn_unit
 # Thread counts are pinned, because a stage repeats exactly only at the same count.
-# The route and change stages, the flow's longest, take 12 of the machine's 15 cores,
+# The two route stages and the change stage, the flow's longest, take 12 of the machine's 15 cores,
 # since nothing else of the flow runs beside them.
 UNIT_THREADS ?= 8
 UNIT_ROUTE_THREADS ?= 12
@@ -39,8 +39,9 @@ UNIT_SIGNOFF_TILE_LIBS := $(UNIT_SIGNOFF_TILE_LIB) $(UNIT_SIGNOFF_TILE_LIB:_slow
 UNIT_cts_INPUTS := flow/unit/cts.tcl flow/unit/geometry.tcl flow/unit/clock.tcl flow/common/scan_order.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_TILE_LIBS) \
   $(UNIT_BUILD)/7_place.odb
 UNIT_groute_INPUTS := flow/unit/groute.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_BUILD)/8_cts.odb
+UNIT_route_first_INPUTS := flow/unit/route_first.tcl $(UNIT_BUILD)/9_groute.odb
 UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/eco_route.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
-  $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/9_groute.odb
+  $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route_first.odb
 UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/eco_route.tcl flow/unit/eco_restart.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
   $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route.odb
 UNIT_finish_INPUTS := flow/unit/finish.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) \
@@ -50,7 +51,7 @@ UNIT_views_INPUTS := flow/unit/views.tcl flow/common/kit.tcl $(UNIT_FUNC_SDC) $(
   $(UNIT_SIGNOFF_TILE_LIB:_slow.lib=_typical.lib) $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.spef
 
 .PHONY: unit-synth unit-floorplan unit-macros unit-pins unit-taps unit-pdn unit-scan unit-place unit-bumps
-.PHONY: unit-cts unit-groute unit-route unit-eco unit-final unit-gds unit-views
+.PHONY: unit-cts unit-groute unit-route-first unit-route unit-eco unit-final unit-gds unit-views
 .PHONY: unit-floorplan-check FORCE
 FORCE:
 
@@ -65,6 +66,7 @@ unit-place: $(UNIT_BUILD)/7_place.odb $(UNIT_BUILD)/7_place.png
 unit-bumps: signoff/atn_unit_bumps.toml
 unit-cts: $(UNIT_BUILD)/8_cts.odb
 unit-groute: $(UNIT_BUILD)/9_groute.odb
+unit-route-first: $(UNIT_BUILD)/10_route_first.odb
 unit-route: $(UNIT_BUILD)/10_route.odb
 unit-eco: $(UNIT_BUILD)/11_eco.odb
 unit-final: $(UNIT_BUILD)/final.odb
@@ -78,7 +80,7 @@ define unit_stamp
 $(UNIT_BUILD)/stamps/$(1).sha256: $(UNIT_$(1)_INPUTS) FORCE
 	@$(UNIT_STAMP) $$@ $(UNIT_$(1)_INPUTS)
 endef
-$(foreach stage,synth floorplan macros pins taps pdn scan place cts groute route eco finish gds views,$(eval $(call unit_stamp,$(stage))))
+$(foreach stage,synth floorplan macros pins taps pdn scan place cts groute route_first route eco finish gds views,$(eval $(call unit_stamp,$(stage))))
 
 # synthesis, the tile as a black box
 $(UNIT_BUILD)/synth.v: export UNIT_RTL_FILES = $(abspath $(UNIT_RTL))
@@ -111,6 +113,9 @@ $(eval $(call unit_stage,6_scan,scan))
 $(eval $(call unit_stage,7_place,place))
 $(eval $(call unit_stage,8_cts,cts))
 $(eval $(call unit_stage,9_groute,groute))
+# The first detailed route is a stage of its own, so that a stop in the
+# second one starts again from its database.
+$(eval $(call unit_stage,10_route_first,route_first,$(UNIT_ROUTE_THREADS)))
 $(eval $(call unit_stage,10_route,route,$(UNIT_ROUTE_THREADS),UNIT_TILE_LIB=$(UNIT_SIGNOFF_TILE_LIB)))
 # The change stage. When its route stops on DRT-1231 it leaves the marker 11_eco_restart,
 # the named cells in 11_eco_access.txt and its repaired database, and a new session routes

@@ -1,5 +1,5 @@
 # atn_unit changes on a routed database: parasitics without the changed nets,
-# legalization of the changed cells, and the detailed route of what changed
+# legalization of the changed cells and their wires taken up
 
 # Copy a SPEF without the nets of the given names, so that those nets keep the
 # placement estimate while every other net keeps its extracted wire. Returns the
@@ -95,63 +95,4 @@ proc unroute_changed {before net_names} {
     }
   }
   return [dict size $nets]
-}
-
-# Detailed route of a database with changes. The router can stop with DRT-1231
-# on a pin that lost its access point, on a cell that did not change (runs r16
-# and r17: a scan flop's SE pin, in the route's third iteration). Then the wires
-# of every net of that cell come off too and the route starts again, at most
-# three times; a trial on r14's route ended clean that way (run r17). The pin is
-# read from the router's own messages, which the error leaves out. Returns the
-# number of violations left.
-proc route_changed {label drc_report} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {1} {incr attempt} {
-    set start [clock seconds]
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      puts "unit: $label detailed route took [expr {[clock seconds] - $start}] s"
-      break
-    }
-    puts "unit: $label detailed route stopped after [expr {[clock seconds] - $start}] s: $message"
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-      error "unit: $label detailed route failed: $message"
-    }
-    set named [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} $text]
-    if {![llength $named]} {
-      error "unit: $label detailed route stopped with DRT-1231, and the router named no pin"
-    }
-    # Every pin that the router named, since its threads can each name one
-    # before it stops (run r20: two SE pins of scan flops).
-    set taken 0
-    foreach {line pin} $named {
-      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "unit: DRT-1231 names $pin, whose cell is not in the database"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr taken
-        }
-      }
-      puts "unit: DRT-1231 on $pin, wires taken off the nets of [$inst getName]"
-    }
-    if {!$taken} {
-      error "unit: DRT-1231 on [join [lmap {line pin} $named {set pin}] {, }], whose nets have no wire to take off"
-    }
-    puts "unit: wires taken off $taken nets, routing again"
-  }
-  set file [open $drc_report]
-  set violations [regexp -all -line {^violation type} [read $file]]
-  close $file
-  puts "unit: $violations violations left"
-  return $violations
 }

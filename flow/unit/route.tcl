@@ -1,27 +1,24 @@
-# atn_unit detailed route
+# atn_unit clock balance, repair and second detailed route
 
 source flow/unit/corners.tcl
 source flow/unit/clock.tcl
 source flow/unit/reroute.tcl
 source flow/unit/eco_route.tcl
-read_db $unit_build/9_groute.odb
+read_db $unit_build/10_route_first.odb
 read_unit_corners
 set ::clock_tree_built 1
 unit_corner_setup
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $unit_build/reports
+file delete {*}[glob -nocomplain $unit_build/reports/10_route_second*_drc.rpt*]
 
 # The stage times the tiles on their sign-off views (the make file sets
 # UNIT_TILE_LIB), which carry no port loads, since the extraction below
 # carries the unit's own wires.
 
-# route inside the global guides, M2 to M7
+# route on M2 to M7, the clock from M4 up
 set_routing_layers -signal M2-M7 -clock M4-M7
-set route_start [clock seconds]
-detailed_route -output_drc $unit_build/reports/10_route_first_drc.rpt -drc_report_iter_step 10 -verbose 1
-puts "unit: first detailed route took [expr {[clock seconds] - $route_start}] s"
-write_db $unit_build/10_route_first.odb
 
 # Extract the first route in a session of its own, because extraction drops
 # the router's patches from the database that it reads.
@@ -41,11 +38,8 @@ report_unit_timing 10_route_first
 report_check_types -max_slew -max_capacitance -violators
 
 # Every change below happens inside one incremental global route, so that
-# the global router routes again each net whose pins change, and the second
-# detailed route runs in this session: in runs r16 and r17 a route of the
-# same kind of change, started from the saved database in a session of its
-# own, stopped twice on a pin that the router no longer reached (DRT-1231),
-# while this stage's second route of 2,745 changed nets ended clean (r14).
+# the global router routes again each net whose pins change and saves its
+# guides with the database for the second route.
 global_route -start_incremental
 
 # 1. The tiles' clock. The global-route stage balances the tiles' taps against
@@ -198,9 +192,96 @@ report_unit_timing 10_route_repaired
 # Legalize what changed, take the wires off every net that changed, and route
 # those nets globally and then in detail.
 set changed [legalize_changed $before $clock_buffers]
-set nets [unroute_changed $before [dict keys $changed_nets]]
+
+# The second route starts from the saved first route, as the change stage's
+# does, so the nets whose wire ends on a pin's shape at a routing grid line
+# come off too (flow/unit/eco_route.tcl). Routes from a saved database with
+# nothing taken up stopped on DRT-1231 in r16, r17 and r23. The change stage
+# has taken those nets up since r24 and routed clean each time.
+set edge_nets [grid_edge_contact_nets $unit_build/reports/10_route_grid_contacts.rpt]
+puts "unit: [llength $edge_nets] nets end on a pin's shape at a routing grid line, taken up ahead of the route"
+set nets [unroute_changed $before [concat [dict keys $changed_nets] $edge_nets]]
 puts "unit: [llength $changed] cells added, resized or moved, $nets nets to route again"
 global_route -end_incremental -congestion_report_file $unit_build/reports/10_route_repair_congestion.rpt
+
+# Detailed route of a database with changes. The router can stop with DRT-1231
+# on a pin that lost its access point, on a cell that did not change (runs r16
+# and r17: a scan flop's SE pin, in the route's third iteration). Then the wires
+# of every net of that cell come off too and the route starts again, at most
+# three times; a trial on r14's route ended clean that way (run r17). The pin is
+# read from the router's own messages, which the error leaves out. Each attempt
+# writes its markers after each iteration from iteration 1 on, to files named
+# by the prefix, the attempt and the iteration (prefix_drc.rpt-3.rpt,
+# prefix_retry1_drc.rpt-3.rpt), and prints each iteration's violations and
+# times. Returns the number of violations left.
+proc route_changed {label prefix} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {1} {incr attempt} {
+    set drc_report [expr {$attempt ? "${prefix}_retry${attempt}_drc.rpt" : "${prefix}_drc.rpt"}]
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1} message]
+    set text [utl::teeStringEnd]
+
+    # each iteration's violations and times
+    set iteration ""
+    foreach line [split $text "\n"] {
+      if {[regexp {Start (\d+)\w* (.*) iteration\.} $line -> iteration kind]} {
+        set violations ?
+      } elseif {$iteration ne ""} {
+        regexp {Number of violations = (\d+)\.} $line -> violations
+        if {[regexp {cpu time = (\S+), elapsed time = (\S+),} $line -> cpu elapsed]} {
+          puts "unit: $label route, attempt $attempt, iteration $iteration ($kind), $violations violations, $elapsed elapsed, $cpu CPU"
+          set iteration ""
+        }
+      }
+    }
+
+    if {!$failed} {
+      puts "unit: $label detailed route took [expr {[clock seconds] - $start}] s"
+      break
+    }
+    puts "unit: $label detailed route stopped after [expr {[clock seconds] - $start}] s: $message"
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+      error "unit: $label detailed route failed: $message"
+    }
+    set named [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} $text]
+    if {![llength $named]} {
+      error "unit: $label detailed route stopped with DRT-1231, and the router named no pin"
+    }
+    # Every pin that the router named, since its threads can each name one
+    # before it stops (run r20: two SE pins of scan flops).
+    set taken 0
+    foreach {line pin} $named {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "unit: DRT-1231 names $pin, whose cell is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr taken
+        }
+      }
+      puts "unit: DRT-1231 on $pin, wires taken off the nets of [$inst getName]"
+    }
+    if {!$taken} {
+      error "unit: DRT-1231 on [join [lmap {line pin} $named {set pin}] {, }], whose nets have no wire to take off"
+    }
+    puts "unit: wires taken off $taken nets, routing again"
+  }
+  set file [open $drc_report]
+  set violations [regexp -all -line {^violation type} [read $file]]
+  close $file
+  puts "unit: $violations violations left"
+  return $violations
+}
+
 # The second route runs with the clock nets' non-default rule taken off, as
 # the change stage's does (flow/unit/eco_route.tcl): with the rule on, r23's
 # second route spent 11.5 and 12.0 minutes in its first two iterations for
@@ -209,7 +290,7 @@ global_route -end_incremental -congestion_report_file $unit_build/reports/10_rou
 # first). The clock nets that the balance above changed are then drawn with
 # the kit's spacing, not the rule's.
 puts "unit: [eco_clear_ndrs $unit_build/10_route_ndr.txt] clock nets routed without their non-default rule"
-set violations [route_changed second $unit_build/reports/10_route_drc.rpt]
+set violations [route_changed second $unit_build/reports/10_route_second]
 puts "unit: non-default rule back on [eco_restore_ndrs $unit_build/10_route_ndr.txt] clock nets"
 
 # Keep a failed route apart, so that make never takes it for the stage's result.
