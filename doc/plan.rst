@@ -535,7 +535,10 @@ loads out as well, because ``write_timing_model`` adds an input's load to its
 pin capacitance and an output's load to its arcs, while the unit's extraction
 already carries those wires. The unit's route stage (from its first route's
 extraction on), change stage, fill, views and sign-off, and the hand-off, take
-the sign-off views.
+the sign-off views. The views hold nominal delays, because
+``write_timing_model`` leaves the constraints' derates out, so every unit
+stage derates the tiles' hold arcs by 1.06 and their setup arcs by 0.93, the
+ratios that a tile input reads in flat timing.
 
 Unit floorplan
 --------------
@@ -640,7 +643,8 @@ south  the probability port                                         88
 
 A tile's scan ports are on the edge nearer to it, so each tile chain runs
 along half of the spine at most. The unit's own chains are stitched by
-location, six from the north edge and five from the south.
+location, six from the north edge and five from the south, and each is
+stitched again along the clock tree once the tree exists.
 
 Power grid
 ~~~~~~~~~~
@@ -711,6 +715,47 @@ add. The tile's share is 1.0%, fed at the landings of the unit's M7 straps on
 its M6 straps. The unit's share is 1.4%, from the bumps through M9, M8 and M7
 to those landings and to its own rows, including the V6 cut at each landing.
 Sign-off's drop check measures the unit with the bump sources above.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the north edge over the spine. A trunk of BUFx12f
+runs down the spine from the pin (root, repeater, centre, then north or
+south, then the row's tap), so a tile's clock pin is five stages from the
+port, and each tap drives the two tiles of its row. The builder's tree over
+the unit's registers and clock gates hangs on the port behind delay buffers,
+and the registers' tree and each row's tap get further delay buffers until
+the tiles' registers and the unit's arrive together, averaged over SS and
+FF.
+
+The tiles' registers set the insertion delay, because a unit register can
+only be delayed to meet them:
+
+=========================================================  ==========
+Part of the insertion delay at SS                          Delay
+=========================================================  ==========
+trunk, port to a tile's clock pin (mean over the tiles)    about 226 ps
+tile tree, clock pin to the tile's registers               256 ps
+unit registers, balanced to the sum                        about 482 ps
+=========================================================  ==========
+
+The trunk figure is the tiles' mean arrival in r26 less the tile's tree, and
+the tile's tree is the mean of its views' shortest and longest clock path in
+r08. The tile's tree is six or seven buffers deep with the clock gate: three
+levels feed the tile's 34 gates, and each gate drives two or three levels of
+its own, where a BUFx12 stage costs 25 ps lightly loaded and 40 to 46 ps at a
+fan-out of 11 to 13 (placement estimates, r27). Five variants of the builder's
+settings were tried on the placed tile in r27 (larger gate clusters, smaller
+register clusters, larger buffers, no latency balancing, delay buffer derate).
+None was shorter at the same spread, because the builder puts a root and at
+least one level below every gate. A shorter tile tree needs fewer, stronger
+gates or a hand-built level to the gates.
+
+The 5% derate counts on each side of a path below the point where its launch
+and capture clocks part, so every 100 ps of tree below that point costs 10 ps
+of setup or hold margin. Shift links are stitched along the tree for this
+reason, and the registers that trade data across the tile edge (the broadcast
+and result registers) part from the tiles' registers at the port.
 
 Port constraints
 ~~~~~~~~~~~~~~~~
