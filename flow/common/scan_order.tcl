@@ -179,6 +179,23 @@ proc scan_order_links {flops} {
   return [list $crossings [ord::dbu_to_microns $length]]
 }
 
+# Put a chain's end driver inside the core next to its output port. The new
+# last flop can lie far from the port, and a driver left beside it drove the
+# whole wire to the port (r27: test_scan_out[0] slew 0.333 ns at SS).
+proc scan_order_place_driver {driver} {
+  set block [ord::get_db_block]
+  set bterm [lindex [[[$driver findITerm Y] getNet] getBTerms] 0]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set master [$driver getMaster]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+}
+
 # Drop buffers that drive nothing once the old links are gone.
 proc scan_order_sweep {} {
   set block [ord::get_db_block]
@@ -254,7 +271,7 @@ proc scan_order_chains {chains clock_ports} {
     set input [$driver findITerm A]
     $input disconnect
     $input connect $net
-    $driver setLocation {*}[[lindex $order end] getLocation]
+    scan_order_place_driver $driver
 
     puts [format "scan order: %s, %d flops, %d links across clock nets before and %d after, %.0f um of links before and %.0f um after" \
       $scan_in [llength $flops] $old_crossings $new_crossings $old_length $new_length]
