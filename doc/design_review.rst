@@ -294,11 +294,63 @@ run that covers it. Bench runs are named by their plusargs in
        -7.27 ps.
      - high
      - The change stage derates the tiles' check arcs (hold by 1.06, setup
-       by 0.93) before it repairs (commit f184b3a). The route stage and
-       sign-off at the unit read the views as written; flat timing is the
-       check of the tiles' boundary.
+       by 0.93) before it repairs (commit f184b3a). Since commit 08c85a3
+       the unit's shared corner setup does it, so the clock tree, global
+       route and route stages repair against the same arcs. Sign-off at
+       the unit reads the views as written; flat timing is the check of
+       the tiles' boundary.
      - run r21 (change stage: FF hold -14.8 ps derated against -7.4 ps on
        the views, repaired to +10.0 ps); flat timing on r21's final
        outputs: FF hold +4.5 ps; run r26: change stage FF hold -17.1 ps
        derated, repaired to +10.0 ps, flat FF hold +3.6 ps on
        ``u_tile0/bc_tile_q[2]``
+   * - 27
+     - The chains are stitched by location before the clock tree exists, so
+       neighbours on a chain hang under different gates and leaf buffers.
+       In r26, 4,148 of the unit's 8,332 hold buffers served scan inputs,
+       and most of the 792 paths over 25 ps in ``clock-report`` were shift
+       links.
+     - medium
+     - Both clock tree stages stitch each chain again along the tree, with
+       its flops, head and end driver kept, and put the end driver next to
+       its port (commits f47da8e and 4379a3f).
+     - run r27: tile clock tree stage 1,142 hold buffers before, 80 after;
+       unit clock tree stage on one placement 5,090 before, 1,774 after
+       (scan inputs 3,302 and 246); scan flush on all 44 chains of the
+       unit's clock tree database and on the routed tile. Not yet run end
+       to end.
+   * - 28
+     - Nearly every tile input needs a hold buffer at FF. The tiles'
+       registers arrive about 11 ps before the spine's at SS and about 9 ps
+       after them at FF (r26). The tile's path (trunk and tile tree) and
+       the spine's tree scale differently between the corners, and the
+       balance is set on the mean of the two.
+     - medium
+     - Open. The branch to the broadcast registers is to be built to scale
+       with the tiles' between SS and FF, or the broadcast registers
+       launched a stated offset late where their setup allows. An offset
+       alone would move the tile paths towards the 25 ps launch-to-capture
+       target at SS.
+     - run r27: 236 tile-input hold buffers at the clock tree stage before
+       the order and 288 after; not yet changed
+   * - 29
+     - The insertion delay has no budget. The unit's registers are balanced
+       to the tiles' pins plus the tiles' own tree, about 490 ps at SS, and
+       the 5% derate applies to all of it below each path's common point.
+     - low
+     - The plan derives it (Unit floorplan, Clock tree): 283.2 ps of trunk
+       and 202.6 ps of tile tree in r27. Five settings of the builder were
+       tried on the tile's tree and none was shorter at the same spread;
+       the trunk is the larger part.
+     - run r27 (tile tree settings table in its record)
+   * - 30
+     - The unit's route stage dominates every rebuild (11,425 s in r26),
+       and its late single-threaded iterations could not be located,
+       because the router wrote its markers every tenth iteration.
+     - medium
+     - The first detailed route is a stage of its own, so a stop in the
+       second route resumes from its database, and both routes write their
+       markers after every iteration (commit 8754b42).
+     - run r27 (first route, markers by iteration); the stage time is not
+       yet under 7,200 s
+

@@ -256,3 +256,12 @@ and what followed. A dash means that the stage was not reached.
      - 0
      - 0
      - 5,950.5 cell area, 99,643 die (unit)
+   * - r27
+     - both
+     - rebuild at f47da8e to 4379a3f: chains restitched along the clock tree (unit clock tree stage hold buffers 5,090 to 1,774 on one placement, tile 1,142 to 80); tile sign-off first FAIL on chain output slew, fixed; unit stopped in its first detailed route (markers by iteration)
+     - 0 (tile +114.2 flow, +117.1 first build's sign-off; unit +9.9 at SS after global route)
+     - 0
+     - tile +14.1 (FF, flow); unit +7.7 (FF) after global route
+     - 0 (unit global route)
+     - tile 0; unit not finished
+     - 5,772.1 cell area (tile, first build)

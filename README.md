@@ -29,6 +29,27 @@ signoff` itself ends with an error, in `signoff-scripts`, on that target.
 The release runs (`signoff run --release`, r22) of release 1.0 are listed
 below with their commits; release 1.0 predates r26.
 
+The flow has changed since r26, and the changed flow has not yet run end
+to end, so the table below still gives r26's figures at commit 208988c.
+The changes (commits f47da8e to 4379a3f, run r27,
+`runs/r27_scan_order.rst`):
+
+- Both clock tree stages stitch each scan chain again along the tree, with
+  its flops, head and end driver kept. On one unit placement the clock tree
+  stage's hold buffers fell from 5,090 to 1,774 (scan inputs 3,302 to 246),
+  and the tile's from 1,142 to 80.
+- Every unit stage derates the tiles' check arcs, not only the change
+  stage.
+- The unit's first detailed route is a stage of its own
+  (`unit-route-first`), and both routes write their markers after every
+  iteration.
+
+In r27 the tile was rebuilt with the first of these. Its first build
+failed sign-off on the slew of two chain output ports, which commit
+4379a3f fixes; the second build's sign-off is in the record. The unit ran
+through global routing and into its first detailed route, which had not
+ended when this commit landed.
+
 Where the figures come from:
 
 - tile and unit: r26, `make signoff` from a clean clone of commit 208988c
@@ -118,6 +139,10 @@ Open:
 - Hold buffers: 8,332 on r26's final database (`clock-report`): 2,295 on
   tile inputs, 4,148 on scan inputs, 1,889 on data inputs. The change stage
   added 1,546 of them, repairing against the tiles' derated check arcs.
+  The chains stitched along the clock tree (r27) take out most of the scan
+  inputs' share; the tile inputs' share, set by the tiles' registers coming
+  about 9 ps after the spine's at FF, is not yet addressed
+  (`doc/design_review.rst`, row 28).
 - Margins are thin: the unit's hold at SS is +6.7 ps (a scan input port
   path) and flat hold +3.6 ps at FF on a tile input, where the change stage
   had repaired to 10 ps on the derated views (r26). In r25 the change
@@ -128,8 +153,8 @@ Open:
   SDC's derates out), so the unit's route stage and sign-off read a tile
   input's hold about 5.7% short; the change stage derates the tiles' check
   arcs before its repair, and flat timing checks the boundary
-  (`doc/design_review.rst`, row 26). The route stage does not derate them
-  yet.
+  (`doc/design_review.rst`, row 26). Since commit 08c85a3 every unit stage
+  derates them; that flow has not yet run end to end.
 - `make signoff` ends with an error while `clock-report` fails on the
   open target above, although both sign-off runs pass (r26).
 - The unit's placement does not repeat bit for bit at 8 threads
@@ -151,7 +176,11 @@ Open:
   r26) did not shorten it: iteration 0 took 15.4 minutes for 926 nets,
   against 11 with the rule on for 1,621 in r23. The change stage's route,
   with the rule off, took 665 s for 2,466 nets (r26), against 3,942 s for
-  2,225 in r21.
+  2,225 in r21. In r27 the first route's markers, now written after every
+  iteration, put half of the violations after its third iteration (562 of
+  1,178) in a 20 by 60 um window of the register file west of the SRAM's
+  south end, where the restitched chains' links also grew most; that
+  window is the next cause to take on.
 - Stuck-at fault coverage is not measured: fault-dft's ATPG did not finish
   its first batch of patterns on the tile's netlist within an hour.
 
@@ -182,7 +211,7 @@ beside the unit's release run and its power runs. It ends by naming each failed 
 | Target | What it does |
 |---|---|
 | `tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-final`, `tile-gds`, `tile-views`, `tile-views-signoff`, `tile-views-placed` | tile stages, synthesis to GDS; views of the routed tile with its port loads (the unit's stages up to global routing) and without them (the unit's route and change stages, sign-off and hand-off), and of the placed tile for the unit's early run |
-| `unit-synth` ... `unit-place`, `unit-cts`, `unit-groute`, `unit-route`, `unit-eco`, `unit-final`, `unit-gds`, `unit-views` | unit stages: synthesis, floorplan, macros, pins, taps, pdn, scan, place, clock tree, routing, the change stage on the routed database, fill, GDS and views |
+| `unit-synth` ... `unit-place`, `unit-cts`, `unit-groute`, `unit-route-first`, `unit-route`, `unit-eco`, `unit-final`, `unit-gds`, `unit-views` | unit stages: synthesis, floorplan, macros, pins, taps, pdn, scan, place, clock tree, the first detailed route, the repair and second route, the change stage on the routed database, fill, GDS and views |
 | `signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's scripts on the final databases (hours) |
 | `handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `tile-floorplan-check`, `unit-floorplan-check` | floorplan and scan rules on the placed database |
