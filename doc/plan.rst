@@ -729,19 +729,25 @@ the tiles' registers and the unit's arrive together, averaged over SS and
 FF.
 
 The tiles' registers set the insertion delay, because a unit register can
-only be delayed to meet them:
+only be delayed to meet them. The figures below are r27's, at SS, from the
+clock tree stage's placement estimates and the first routed tile's views:
 
 =========================================================  ==========
 Part of the insertion delay at SS                          Delay
 =========================================================  ==========
-trunk, port to a tile's clock pin (mean over the tiles)    about 226 ps
-tile tree, clock pin to the tile's registers               256 ps
-unit registers, balanced to the sum                        about 482 ps
+trunk, from the port's driving cell to a tile's clock pin  283.2 ps
+tile tree, clock pin to the tile's registers               202.6 ps
+unit registers, balanced to the sum                        486.4 ps (gated), 500.2 ps (free)
 =========================================================  ==========
 
-The trunk figure is the tiles' mean arrival in r26 less the tile's tree, and
-the tile's tree is the mean of its views' shortest and longest clock path in
-r08. The tile's tree is six or seven buffers deep with the clock gate: three
+The tile's tree is the middle of its view's shortest and longest clock path
+(175.2 and 230.1 ps), and the trunk is the tiles' mean arrival (485.8 ps)
+less that tree. The trunk is the larger part. Its five stages run from the
+north edge down to the spine's centre and back out to a row, and the figure
+counts the port's driving cell too, so a shorter insertion delay starts
+there.
+
+The tile's tree is six or seven buffers deep with the clock gate: three
 levels feed the tile's 34 gates, and each gate drives two or three levels of
 its own, where a BUFx12 stage costs 25 ps lightly loaded and 40 to 46 ps at a
 fan-out of 11 to 13 (placement estimates, r27). Five variants of the builder's
