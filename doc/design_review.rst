@@ -351,6 +351,7 @@ run that covers it. Bench runs are named by their plusargs in
      - The first detailed route is a stage of its own, so a stop in the
        second route resumes from its database, and both routes write their
        markers after every iteration (commit 8754b42).
-     - run r27 (first route, markers by iteration); the stage time is not
-       yet under 7,200 s
+     - run r27: after the first route's third iteration, 49 of 70
+       violations within 2 um of one VSS via stack in the register file
+       west of the SRAM; the stage time is not yet under 7,200 s
 

@@ -158,6 +158,8 @@ for the first three iterations)::
    [INFO DRT-0199]   Number of violations = 1178.
    [INFO DRT-0267] cpu time = 05:43:05, elapsed time = 00:34:11, ...
    [INFO DRT-0195] Start 3rd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0267] cpu time = 03:34:16, elapsed time = 00:23:43, ...
 
 r26's first route had 10,861, 1,561, 1,068 and 30 violations after the
 same iterations, in 12, 20, 14 and 10 minutes on a faster machine with
@@ -172,12 +174,25 @@ buffers, and it is where chains 34 and 35 run, whose shift links grew most
 with the new order (from 958 and 947 um to 4,560 and 5,580 um), because the
 register file's gated registers are interleaved there.
 
-.. image:: r27_unit_first_route_iter2.png
+After iteration 3, 61 of the 70 violations lie in that window, and 49
+within 2 um of one point (109.2, 259.5) um. A VSS via stack from the rails
+to the M7 straps stands there at x = 109.0 um (its pads on M3 and M5 appear
+in the markers), and the markers are shorts and spacing on M3 and M4
+between that stack, the register file's gated clock nets
+(``g_inv_freq[5].copy_clk`` and its neighbours) and signal nets::
 
-That window is the cause to take on in the route stage: a lower placement
-density for the register file beside the SRAM, and a shorter walk for the
-chains there. Whether the late single-threaded iterations of r26 also
-worked there could not be seen, since this run was stopped before them.
+   Short M3 (109.05, 258.93) net:inv_freq\[958\] net:VSS
+   Short M4 (108.64, 259.31) net:u_reg_file/_2404_ net:u_reg_file/g_inv_freq\[5\].copy_clk
+   Metal Spacing M3 (108.64, 259.93) net:u_reg_file/_0174_ net:clknet_0_u_reg_file\/g_inv_freq\[5\].copy_clk
+
+.. image:: r27_unit_first_route_iter3.png
+
+These few violations in one spot are what the late iterations work on, one
+worker box at a time. The causes to take on in the route stage are the
+density of the register file beside the SRAM, its clock gates' nets beside
+the via stacks, and a shorter walk for the chains there. Whether r26's late
+single-threaded iterations worked at the same spot could not be seen, and
+this run was stopped before its own late iterations.
 
 Not run
 -------

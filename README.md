@@ -177,10 +177,12 @@ Open:
   against 11 with the rule on for 1,621 in r23. The change stage's route,
   with the rule off, took 665 s for 2,466 nets (r26), against 3,942 s for
   2,225 in r21. In r27 the first route's markers, now written after every
-  iteration, put half of the violations after its third iteration (562 of
-  1,178) in a 20 by 60 um window of the register file west of the SRAM's
-  south end, where the restitched chains' links also grew most; that
-  window is the next cause to take on.
+  iteration, put half of the violations after its second iteration (562
+  of 1,178) in a 20 by 60 um window of the register file west of the
+  SRAM's south end, where the restitched chains' links also grew most, and
+  49 of the 70 left after its third within 2 um of one VSS via stack
+  there, among the register file's gated clock nets. That spot is the next
+  cause to take on.
 - Stuck-at fault coverage is not measured: fault-dft's ATPG did not finish
   its first batch of patterns on the tile's netlist within an hour.
 
