@@ -131,8 +131,10 @@ links take about 2.6 times their wire, because the registers of different
 gates are interleaved in the spine, and the global route ended with no
 overflow (451,495 um, 19.8% of the resources).
 
-The global route stage added 928 hold buffers, so 2,702 stood after it,
-against 6,599 in r26 at the same point (5,329 and 1,270). Setup there was
+The global route stage added 928 hold buffers, so 2,702 stood after it.
+These counts are the databases' cells named ``hold*``. The stages' own
+``RSZ-0032`` lines read 2,043 and 5 here, and 5,329 and 1,270 in r26, so
+they are not a measure to compare across runs. Setup there was
 +9.9 ps at SS (r26: +21.6), hold +16.0 ps at SS and +7.7 ps at FF. The scan
 flush passed on all 44 chains of the clock tree stage's database, and
 ``check_floorplan_unit.tcl`` passed on it.
@@ -187,8 +189,8 @@ between that stack, the register file's gated clock nets
 
 .. image:: r27_unit_first_route_iter3.png
 
-These few violations in one spot are what the late iterations work on, one
-worker box at a time. The causes to take on in the route stage are the
+After iteration 3 the router turns to its late iterations, which ran on one
+thread in r26, and these 70 are what they start from. The causes to take on in the route stage are the
 density of the register file beside the SRAM, its clock gates' nets beside
 the via stacks, and a shorter walk for the chains there. Whether r26's late
 single-threaded iterations worked at the same spot could not be seen, and
@@ -200,4 +202,4 @@ Not run
 The unit's route did not reach its late iterations, its second route, the
 change stage or sign-off before this record was written, so no end-to-end
 figure of the changed flow exists yet. The tile's sign-off run had not
-finished either (see above). Finding 28 (tile-input hold) is unchanged.
+finished either (see above). Row 28 of the design review (tile-input hold) is unchanged.
