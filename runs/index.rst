@@ -258,10 +258,10 @@ and what followed. A dash means that the stage was not reached.
      - 5,950.5 cell area, 99,643 die (unit)
    * - r27
      - both
-     - rebuild at f47da8e to 4379a3f: chains restitched along the clock tree (unit clock tree stage hold buffers 5,090 to 1,774 on one placement, tile 1,142 to 80); tile sign-off first FAIL on chain output slew, fixed; unit stopped in its first detailed route (markers by iteration)
-     - 0 (tile +114.2 flow, +117.1 first build's sign-off; unit +9.9 at SS after global route)
+     - rebuild at f47da8e to 4379a3f: chains restitched along the clock tree (unit clock tree stage hold buffers 5,090 to 1,774 on one placement, tile 1,142 to 80); tile sign-off FAIL on chain output slew, fixed in 4379a3f, then SIGNOFF PASS; unit stopped in its first detailed route (markers by iteration)
+     - 0 (tile +114.2; unit +9.9 at SS after global route)
      - 0
-     - tile +14.1 (FF, flow); unit +7.7 (FF) after global route
+     - tile +14.3 (FF); unit +7.7 (FF) after global route
      - 0 (unit global route)
-     - tile 0; unit not finished
-     - 5,772.1 cell area (tile, first build)
+     - tile 0; unit 70 after the first route's iteration 3
+     - 5,772.3 cell area (tile)

@@ -64,14 +64,32 @@ chains and ``check_floorplan.tcl`` passed. The flow's final report::
    final: slow setup worst slack 114.2 ps, TNS 0.0 ps, hold worst slack 28.2 ps
    final: fast setup worst slack 376.7 ps, TNS 0.0 ps, hold worst slack 14.1 ps
 
-Its sign-off run (``make signoff-tile TILE_SIGNOFF_JOBS=3``) passed the
-check that had failed, among the first ones::
+Its sign-off run (``make signoff-tile TILE_SIGNOFF_JOBS=3``, 2,286 s)
+passed, the check that had failed included::
 
    PASS  electrical   13 of 13 items passed, 464 s
    PASS  slack        30 of 30 items passed, 467 s
+   PASS  lvs          7 of 7 items passed, 174 s
+   PASS  gatesim      24 of 24 items passed, 2052 s
+   PASS  drc          3 of 3 items passed, 2179 s
+   PASS  mutants      2 of 2 items passed, 2286 s
+   figures: ... cell_area_um2=5772.3 wire_length_um=1.5687e+05 power_mw=11.499
+            setup_slack_ns=0.11416 hold_slack_ns=0.014294 ...
+   SIGNOFF PASS atn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The run had not ended when this record was written; the checks that had
-ended by then all passed.
+=======================  ==========  ==========
+Tile                     r26         r27
+=======================  ==========  ==========
+cells, routed            45,559      44,245
+hold buffers             not counted 1,881
+setup at SS              +112.7 ps   +114.2 ps
+hold                     +15.4 ps    +14.3 ps
+cell area                5,867.7 um2 5,772.3 um2
+power, key stream        11.576 mW   11.499 mW
+=======================  ==========  ==========
+
+The figures were not recorded to ``runs/signoff.csv`` (no ``--record``),
+because the unit has not been rebuilt on this tile.
 
 Tile tree settings
 ~~~~~~~~~~~~~~~~~~
@@ -201,5 +219,4 @@ Not run
 
 The unit's route did not reach its late iterations, its second route, the
 change stage or sign-off before this record was written, so no end-to-end
-figure of the changed flow exists yet. The tile's sign-off run had not
-finished either (see above). Row 28 of the design review (tile-input hold) is unchanged.
+figure of the changed flow exists yet. Row 28 of the design review (tile-input hold) is unchanged.

@@ -46,9 +46,12 @@ The changes (commits f47da8e to 4379a3f, run r27,
 
 In r27 the tile was rebuilt with the first of these. Its first build
 failed sign-off on the slew of two chain output ports, which commit
-4379a3f fixes; the second build's sign-off is in the record. The unit ran
-through global routing and into its first detailed route, which had not
-ended when this commit landed.
+4379a3f fixes. The second build gave SIGNOFF PASS (28 passed; setup
++114.2 ps, hold +14.3 ps, 44,245 cells with 1,881 hold buffers, 11.499 mW,
+not recorded to `runs/signoff.csv`). The unit ran through global routing
+and into its first detailed route, which had not ended when this commit
+landed, so the unit and `make signoff` of the changed flow are not yet
+signed off.
 
 Where the figures come from:
 
