@@ -77,16 +77,16 @@ passed, the check that had failed included::
             setup_slack_ns=0.11416 hold_slack_ns=0.014294 ...
    SIGNOFF PASS atn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-=======================  ==========  ==========
-Tile                     r26         r27
-=======================  ==========  ==========
-cells, routed            45,559      44,245
-hold buffers             not counted 1,881
-setup at SS              +112.7 ps   +114.2 ps
-hold                     +15.4 ps    +14.3 ps
-cell area                5,867.7 um2 5,772.3 um2
-power, key stream        11.576 mW   11.499 mW
-=======================  ==========  ==========
+=======================  ============  ============
+Tile                     r26           r27
+=======================  ============  ============
+cells, routed            45,559        44,245
+hold buffers             not counted   1,881
+setup at SS              +112.7 ps     +114.2 ps
+hold                     +15.4 ps      +14.3 ps
+cell area                5,867.7 um2   5,772.3 um2
+power, key stream        11.576 mW     11.499 mW
+=======================  ============  ============
 
 The figures were not recorded to ``runs/signoff.csv`` (no ``--record``),
 because the unit has not been rebuilt on this tile.
