@@ -35,6 +35,7 @@ module atn_reg_bridge
   logic        reg_ack_q;
   logic [31:0] reg_rdata_q;
   logic        request_q;
+  logic        quiet_q;
   logic        request_write_q;
   logic [7:0]  request_addr_q;
   logic [38:0] request_data_q;
@@ -88,13 +89,20 @@ module atn_reg_bridge
     endcase
   end
 
-  // Wait for the core to return its acknowledge before a new crossing
-  assign start = reg_req & !reg_ack_q & !request_q & (local_access | !ack_sync);
+  // An access for the core starts only once the core is idle: no request held and its
+  // acknowledge low. Accesses answered here need neither.
+  assign start = reg_req & !reg_ack_q & (local_access | (!request_q & !ack_sync));
 
+  // A register reset lowers reg_ack and clears the register domain's own state, but a
+  // request that has reached the core, with the core out of reset, stays up until the
+  // core acknowledges it, so that the core completes the access. It is then quiet: it
+  // raises no reg_ack and returns no read data. At power-up the core is in reset, so the
+  // reset clears the request once the core's reset state has crossed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack_q <= 1'b0;
-      request_q <= 1'b0;
+      quiet_q <= 1'b1;
+      request_q <= request_q & core_state_sync & !ack_sync;
       pos_addr_q <= '0;
       pos_lo_q <= '0;
     end else begin
@@ -106,9 +114,11 @@ module atn_reg_bridge
           pos_lo_q <= reg_wdata;
       end else if (start) begin
         request_q <= 1'b1;
+        quiet_q <= 1'b0;
       end else if (request_q && ack_sync) begin
         request_q <= 1'b0;
-        reg_ack_q <= 1'b1;
+        if (!quiet_q)
+          reg_ack_q <= 1'b1;
       end else if (reg_ack_q && !reg_req) begin
         reg_ack_q <= 1'b0;
       end
@@ -131,7 +141,7 @@ module atn_reg_bridge
   always_ff @(posedge clk) begin
     if (start && local_access)
       reg_rdata_q <= reg_write ? 32'd0 : local_value;
-    else if (request_q && ack_sync)
+    else if (request_q && ack_sync && !quiet_q)
       reg_rdata_q <= read_data;
   end
 

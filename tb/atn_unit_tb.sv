@@ -1706,6 +1706,33 @@ module atn_unit_tb;
       queue_random(1'b0, any_token());
     queue_random(1'b1, tokens[0]);
     wait_drain();
+
+    // register reset while a position write waits for the BIST
+    $display("bist: register reset while a POS_HI write waits for the BIST");
+    write_register(ADDR_POS_ADDR, 9);
+    write_register(ADDR_POS_LO, 32'h5A5A_5A5B);
+    #(2.1);
+    test_bist_start = 1'b1;
+    model.request_bist();
+    wait_bist_start();
+    @(posedge clk_reg);
+    #(reg_period / 4.0);
+    reg_write = 1'b1;
+    reg_addr = ADDR_POS_HI;
+    reg_wdata = 32'h2A;
+    reg_req = 1'b1;
+    repeat (100) @(posedge clk_reg);
+    if (reg_ack !== 1'b0)
+      fail("a POS_HI write completed while the BIST ran");
+    #(reg_period * 0.33);
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (4) @(posedge clk_reg);
+    release_register_reset();
+    test_bist_start = 1'b0;
+    wait_bist_done();
+    model.write_pos(9, {7'h2A, 32'h5A5A_5A5B});
+    check_position(9, {7'h2A, 32'h5A5A_5A5B});
   endtask
 
   // Run: registers

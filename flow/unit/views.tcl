@@ -10,11 +10,16 @@ read_liberty [regsub {_slow\.lib$} $::env(UNIT_TILE_LIB) _$corner.lib]
 file mkdir $views
 
 # Time the views without the driving cell, because write_timing_model counts the
-# clock port's driver into every arc.
+# clock port's driver into every arc, and without the ports' loads, which it adds to
+# the inputs' pin capacitance and to the outputs' arcs, while the integrator's own
+# extraction carries those wires.
 set file [open constraints/atn_unit_func.sdc]
 set constraints [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+if {![regsub -all -line {^set_load .*$} $constraints {} constraints]} {
+  error "views: no set_load in constraints/atn_unit_func.sdc to take out"
+}
 set file [open $views/atn_unit_views.sdc w]
 puts $file $constraints
 close $file
