@@ -126,8 +126,9 @@ latency between 63.0 ps and 137.2 ps. Inside a tile the mean arrival from its
 Resets
 ------
 
-Both resets are active low. You may assert each asynchronously and release it
-at any time, and each domain may be reset alone.
+Both resets are active low. You may assert each asynchronously, and each
+domain may be reset alone. The minimum width of each reset and their order at
+power-up are given in the Nettle-ATN interface, section Resets.
 
 A core reset (``rst_core_n`` low) forces ``key_ready`` and ``prob_valid`` low
 at once, ends every row and block in flight and drops every beat not yet
@@ -137,12 +138,14 @@ release (1 edge with ``test_mode`` at 1, which bypasses the stages). The first
 beat taken after a core reset is beat 0 of a row, so the load unit and the
 P·V engine must share the core reset, and the engine frames blocks by their
 BEGIN beats. The position table keeps its contents, and STATUS reads
-CORE_RESET and TABLE_STALE set. Register accesses to the core wait for the
-release, while ID, STATUS, POS_ADDR and POS_LO are answered at once.
+CORE_RESET and TABLE_STALE set. Register accesses that go to the core wait for
+the release, and the others are answered at once. The interface, section
+Resets, lists which go to the core.
 
-A register reset (``rst_reg_n`` low) keeps ``reg_ack`` low and clears POS_ADDR,
-POS_LO and the handshake state of the register domain. The core keeps its
-registers and traffic.
+A register reset (``rst_reg_n`` low) lowers ``reg_ack`` and clears POS_ADDR and
+POS_LO, and the core keeps its registers and traffic. The interface, section
+Resets, gives when ``reg_ack`` falls and what becomes of an access that was
+sent to the core before the register reset.
 
 Registers
 ---------
@@ -151,8 +154,8 @@ The register map, the STATUS bits and the outcome of requests that meet on
 one resource are given in the Nettle-ATN interface, sections Register port and
 Where requests meet. A request is complete when ``reg_ack`` rises, including
 any write into the core or the position table. The position table is written
-through POS_ADDR, POS_LO and POS_HI and must be written after every core reset
-and every memory BIST.
+through POS_ADDR, POS_LO and POS_HI and must be written whenever
+STATUS.TABLE_STALE is set, as it is after a core reset and after a memory BIST.
 
 Scan
 ----
@@ -201,12 +204,12 @@ at which the open block has taken no key, and holds ``key_ready`` low while it
 runs. It sets STATUS.TABLE_STALE when it starts, lowers ``test_bist_done``,
 and leaves every word zero. At the end ``test_bist_done`` rises,
 ``test_bist_fail`` reports a mismatch, and STATUS.BIST_DONE is set, with
-STATUS.BIST_FAIL after a mismatch. A request during a run is ignored, and a core reset
-aborts the run. Position reads and writes wait for the end, while other
-registers are served. In the testbench of run r11 the test took 20,488
-``clk_core`` cycles after the block it waited for. The memory BIST fault test
-detects four faults planted in an SRAM model (stuck-at 0 and 1, an address
-alias and a transition fault).
+STATUS.BIST_FAIL after a mismatch. A request while one waits or runs has no
+effect, and a core reset aborts the run. The interface, section Where requests
+meet, gives how register accesses meet the BIST. In the testbench of run r11
+the test took 20,488 ``clk_core`` cycles after the block it waited for. The
+memory BIST fault test detects four faults planted in an SRAM model (stuck-at 0
+and 1, an address alias and a transition fault).
 
 Supply and bumps
 ----------------

@@ -16,12 +16,15 @@ Port           Dir    Meaning
 =============  =====  ==========================================================
 clk_core       in     core clock, 1111 ps
 rst_core_n     in     core reset, active low, asserted asynchronously
-clk_reg        in     register clock, 10 ns, asynchronous to clk_core
+clk_reg        in     register clock, 10 ns or slower, asynchronous to clk_core
 rst_reg_n      in     register reset, active low, asserted asynchronously
 =============  =====  ==========================================================
 
 Every port except the register port is timed on ``clk_core``. The register port
-is timed on ``clk_reg``.
+is timed on ``clk_reg``. Either clock may stop between register accesses. The
+core runs without ``clk_reg``, and without ``clk_core`` the register domain
+answers the accesses that do not go to the core (see `Resets`_) while the
+others wait.
 
 Key and query port
 ------------------
@@ -145,7 +148,7 @@ Address    Name          Access  Reset         Meaning
 0x20       BAND_SPLIT    RW      0             bits [5:0] T, pairs in the time band; bits [13:8] H, pairs in the height band
 0x21       SCORE_SCALE   RW      0x3F800000    FP32 factor applied to every score
 0x22       KEY_COUNT     RW      0             bits [11:0]: keys in a block, 0 for no limit
-0x23       CONTROL       RW      0             bit 0 BIST_REQUEST: write 1 to request the memory BIST; reads 1 until the BIST ends
+0x23       CONTROL       RW      0             bit 0 BIST_REQUEST: write 1 to request the memory BIST; a 0, or a 1 while a request waits or the BIST runs, has no effect; reads 1 until the BIST ends
 0x24       STATUS        R/W1C   see below     sticky and live status bits
 0x25       ID            R       0x41544E01    identification
 0x28       POS_ADDR      RW      0             bits [10:0]: position table entry for POS_LO, POS_HI and POS_READ
@@ -173,12 +176,12 @@ STATUS
 Bit  Name            Access  Reset  Meaning
 ===  ==============  ======  =====  ===============================================================
 0    CORE_RESET      W1C     1      the core was reset and its registers were cleared
-1    TABLE_STALE     W1C     1      the position table must be written; set by a core reset and when the BIST starts
+1    TABLE_STALE     W1C     1      the position table must be written; set by a core reset, which may have cut a BIST, and when the BIST starts
 2    CLAMP           W1C     0      a score was clamped to [-32768, 32767]
 3    BIST_DONE       W1C     0      the BIST has ended
 4    BIST_FAIL       W1C     0      the BIST found a mismatch
 5    BIST_BUSY       R       0      the BIST is requested or running
-6    BLOCK_ACTIVE    R       0      a block is open
+6    BLOCK_ACTIVE    R       0      a block is open, from beat 0 of its first query row to beat 0 of its last key; it stays set when a query row ends one block and opens the next
 8    CORE_IN_RESET   R       \-     the core domain is in reset
 ===  ==============  ======  =====  ===============================================================
 
@@ -198,8 +201,8 @@ test_mode          in     1      0 in func, 1 in shift; bypasses the reset synch
 test_scan_enable   in     1      0 in func, 1 in shift
 test_scan_in       in     44     scan chain inputs
 test_scan_out      out    44     scan chain outputs
-test_bist_start    in     1      a rising edge requests the memory BIST
-test_bist_done     out    1      the last BIST has ended; low while it runs
+test_bist_start    in     1      a rising edge requests the memory BIST; hold each level for at least two clk_core cycles. An edge while the core is in reset or before its delayed reset is released may be lost.
+test_bist_done     out    1      high once a BIST has ended; low after a core reset and while a BIST runs
 test_bist_fail     out    1      the last BIST found a mismatch
 =================  =====  =====  ===============================================
 
@@ -239,11 +242,21 @@ The collector keeps six output records, one for each key in flight, and one sum
 buffer. A key takes a record when its beat 0 is taken and frees it after its
 last beat (BEGIN, MAX and PROB) has been taken at ``prob_*``. A block that ends
 takes the sum buffer when the row that ends it is taken (the last key, or the
-query row that ends it early) and frees it after its last SUM beat. The tiles
-never stall, so every result has room when it arrives.
+query row that ends it early) and frees it after its last SUM beat. A key
+dropped with no block open and a block dropped with no key take neither a
+record nor the sum buffer. The tiles never stall, so every result has room when
+it arrives.
 
 Resets
 ------
+
+Hold each reset low over at least two rising edges of its own clock. At
+power-up, assert both resets together, and hold ``rst_reg_n`` low over at least
+three rising ``clk_reg`` edges after ``rst_core_n`` has been low over two rising
+``clk_core`` edges. The register domain's request to the core has no defined
+value at power-up, and a register reset clears it only once the register
+domain's copy of the core's reset state shows the core in reset, so this order
+is needed for the register domain to start idle.
 
 A core reset (``rst_core_n`` low) forces ``key_ready`` and ``prob_valid`` low
 at once, without waiting for a clock edge. It ends every row and block in
@@ -256,15 +269,31 @@ them. The first beat taken after a core reset is beat 0 of a row. The load
 unit and the P·V engine share the core reset, so the engine frames blocks by
 their BEGIN beats.
 
-While the core is in reset, a register access to the core waits and completes
-after the release. Reads of ID, STATUS, POS_ADDR and POS_LO are answered in the
-register domain and do not wait.
+Accesses to 0x00 to 0x23 and to POS_HI, STATUS writes and POS_READ reads go to
+the core and wait while it is in reset. A waiting access completes after the
+release. Every other access is answered in the register domain and does not
+wait.
 
-A register reset (``rst_reg_n`` low) keeps ``reg_ack`` low and clears POS_ADDR,
-POS_LO and the register domain's handshake state. The core keeps its registers
-and its traffic. An access that had already reached the core completes there.
-After the release the register domain takes a new request only once the core
-has returned its side of the handshake to idle.
+A register reset (``rst_reg_n`` low) lowers ``reg_ack`` at the next rising edge
+of ``clk_reg``, keeps it low, and clears POS_ADDR and POS_LO. Its release passes
+a two-stage synchronizer. STATUS keeps showing the core's state. The core keeps
+its registers and its traffic.
+
+An access counts as sent to the core from the rising ``clk_reg`` edge at which
+the register domain raises its request for it. That is the first edge, outside
+a register reset, at which ``reg_req`` is high, ``reg_ack`` is low, and the
+register domain holds no earlier request and sees the core's acknowledge low.
+A register reset keeps the request of an access that the core has not yet
+acknowledged, as long as the register domain sees the core out of reset
+(STATUS.CORE_IN_RESET clear) at every rising ``clk_reg`` edge from the
+assertion until the release has passed the synchronizer. The core then
+completes the access, for example a POS_HI write or POS_READ read that waits
+for the memory BIST, or a working register write held for a block's copy.
+``reg_ack`` stays low for it and its read data are not returned. If the
+register domain sees the core in reset at any of those edges, the waiting
+access is dropped. After the release, accesses answered in the register domain
+are served at once, and an access to the core starts only once the kept request
+has completed and the core's acknowledge is low again.
 
 Where requests meet
 -------------------
@@ -275,17 +304,22 @@ Requests                                   Outcome
 lookup and position write, one cycle       the lookup is served first and the write follows in the next cycle; a lookup of the
                                            same entry in that cycle reads the old entry, any later lookup the new one
 memory BIST and traffic                    the BIST starts at a row boundary at which no block is open or the open block has
-                                           no key yet; key_ready stays low while it runs; a request during a block's keys waits
-memory BIST and register access            position writes and reads wait for the BIST to end; other registers are served
+                                           no key yet; key_ready stays low while it runs; a request during a block's keys waits;
+                                           a block open across the BIST rotates its later keys with the cleared table
+memory BIST and register access            position writes and reads wait while STATUS.BIST_BUSY is set (a BIST requested or
+                                           running) and hold the register port meanwhile; other registers are served
 register write and block start             a write of INV_FREQ, BAND_SPLIT, SCORE_SCALE or KEY_COUNT between beat 0 of a
                                            block's first query row and the copy completes after the copy
 query row and block end                    a query row after a key ends the block; the sums carry the last key's token
 core reset and key or probability beat     no beat is taken or offered from the assertion until the release; the first
                                            beat after it is beat 0 of a row; beats not yet taken are lost
-core reset and register handshake          the access waits for the release and completes then; ID and STATUS reads do not wait
-register reset and register handshake      reg_ack stays low; the core finishes an access it has started
+core reset and register handshake          an access that goes to the core waits for the release and completes then; every
+                                           other access does not wait (see Resets)
+register reset and register handshake      reg_ack falls at the next clk_reg edge and stays low; the core completes an access
+                                           already sent to it, with no reg_ack and no read data, unless the register domain
+                                           sees the core in reset during the register reset (see Resets)
 two STATUS events on one bit               the bit is sticky; a W1C write and a new event in one cycle leave it set
-CONTROL write and test_bist_start          either requests the BIST; requests during a run are ignored
+CONTROL write and test_bist_start          either requests the BIST; a request while one waits or runs has no effect
 =========================================  =====================================================================================
 
 Tile ports

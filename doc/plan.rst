@@ -149,7 +149,7 @@ interpolation. The probability ``p = 2^n x V / 32768`` is rounded to BF16:
 * the biased exponent is the exponent plus 127; a biased exponent of zero or
   less gives ``p = 0`` (0x0000), so every ``n`` below -127 gives zero.
 
-The key that sets ``m`` gets ``p`` in (0.5, 1].
+The key that sets ``m`` gets ``p`` in [0.5, 1].
 
 Sum
 ~~~
@@ -239,10 +239,12 @@ not beats. The credit loop runs from the credit check at beat 0 (cycle 0) to
 the release of the record after the key's last beat. With back-to-back keys,
 beat 7 reaches the tile at cycle 18 and the last slot's word leaves the tile at
 cycle 32 (``18 + TILE_LATENCY + ROWS_PER_TILE - 1``). The record is complete at
-cycle 34, and at ``ROWS_PER_TILE`` = 2 its eight beats leave in cycles 35 to 42
-and the record is free for the check at cycle 44. Six records therefore
-sustain one key every eight cycles at either setting (a seventh key would be
-checked at cycle 48), and at 1 the four beats of a key leave them well ahead.
+cycle 34, and at ``ROWS_PER_TILE`` = 2 its beats are offered from cycle 35 and
+taken in cycles 36 to 43 at the earliest, the first 29 cycles after the key's
+beat 7. The record is released at cycle 44, in time for a beat 0 taken at
+cycle 46. Six records therefore sustain one key every eight cycles at either
+setting (a seventh key would be checked at cycle 48), and at 1 the four beats
+of a key leave them well ahead.
 
 Throughput
 ~~~~~~~~~~
@@ -275,7 +277,11 @@ two more ``clk_core`` flops, and that delayed reset is the synchronous reset of
 every core flop, so the assertion is seen by the whole reset tree on one edge.
 The synchronizer's output forces ``key_ready`` and ``prob_valid`` low at once,
 and they stay low until the delayed reset is released too. The tiles take a
-registered copy of the delayed reset. ``test_mode`` replaces both synchronized
+registered copy of the delayed reset. The synchronized register reset is the
+synchronous reset of the register bridge, except that the bridge's request to
+the core is cleared only once the core has acknowledged it or the synchronized
+core reset state shows the core in reset, so the core completes an access that
+it has been sent. ``test_mode`` replaces both synchronized
 resets, and the core's two delay stages with them, by the reset pins, so scan
 controls the reset in test.
 

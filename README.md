@@ -73,7 +73,7 @@ given in its commit message.
 | core clock, unit | as above | +32.3 ps at SS on the tiles' views (`prob_ready` into the collector's `prob_data`); flat +11.7 ps (`flat-timing`, func SS) | r26 |
 | hold, tile | 8 ps uncertainty, SS and FF | +15.4 ps (FF), signoff | r12, r19, r26 |
 | hold, unit | as above | +6.7 ps at SS and +7.8 ps at FF on the tiles' views (SS: the scan input port `test_scan_in[35]`); flat +3.6 ps (func and shift, FF, on a tile input) | r26 |
-| slew, unit | 0.32 ns (SDC) | no pin over, worst 0.285 ns at SS | r26 |
+| slew, unit | 0.32 ns, the max transition of 320 ps in the kit's standard-cell Liberty (the unit's SDC sets none) | no pin over, worst 0.285 ns at SS | r26 |
 | launch to capture clock, unit | at most 25 ps on every register path at SS after routing | not met: 792 of 16,247 paths over, worst 44.4 ps (`clock-report`; r25: 1,423, worst 59.0 ps; r21: 1,592, worst 50.7 ps) | r26 |
 | key interval | at most 8.0 cycles | 8.0 (workload and every-maximum-rising runs) | bench, r21 |
 | fixed latencies | cos/sin within 11 cycles, probability within 14 | 11 and 14 cycles at every tile port (RTL) | `latency-test` |
