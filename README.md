@@ -29,8 +29,17 @@ signoff` itself ends with an error, in `signoff-scripts`, on that target.
 The release runs (`signoff run --release`, r22) of release 1.0 are listed
 below with their commits; release 1.0 predates r26.
 
-The flow has changed since r26, and the changed flow has not yet run end
-to end, so the table below still gives r26's figures at commit 208988c.
+The RTL has changed since r26: commit 252101f makes the register bridge
+keep a request that has reached the core through a register reset, so that
+the core completes the access (the bench's run `test=bist` ends with that
+case, and all 16 bench items, coverage and mutants pass on the RTL). The
+same commit takes the port loads out of the unit's views. No layout of the
+unit has been built from that RTL yet (run r28 is building it), so the
+unit is not signed off on the current RTL, and the unit's figures below
+come from r26, which predates the change. The tile's RTL is unchanged.
+
+The flow has changed since r26 too, and the changed flow has not yet run
+end to end, so the table below still gives r26's figures at commit 208988c.
 The changes (commits f47da8e to 4379a3f, run r27,
 `runs/r27_scan_order.rst`):
 
@@ -63,7 +72,7 @@ Where the figures come from:
   runs r22 (`runs/r22_release.rst`), the tile's at commit 9ffc308 and the
   unit's at commit e1d97d6, both SIGNOFF PASS.
 
-The RTL is frozen at commit 50c9a56, the last commit that changed `rtl/`.
+The RTL is frozen at commit 252101f, the last commit that changed `rtl/`.
 A later RTL change needs a reason from a report, a review or a failing test,
 given in its commit message.
 
@@ -113,8 +122,9 @@ Closed:
 - The bench's twelve runs pass on the RTL at both levels, and cover 99.8% of
   the RTL's lines and 99.4% of its branches. Coverage and mutants run in CI.
 - Mutants pass at both levels: 29 of 30 and 19 of 20 at the tile (r12), all
-  30 and 18 of 20 at the unit (r21; the same in r26), against bars of 26 of
-  30 and 14 of 20.
+  30 and 19 of 20 at the unit on the RTL of commit 252101f (`signoff run
+  --only design,coverage,mutants`; 30 and 18 of 20 in r21 and r26), against
+  bars of 26 of 30 and 14 of 20.
 - The scan flush shifts a pattern through all 44 chains of the routed tile
   and unit (r26's final databases).
 - Both fixed latencies, measured at every tile's ports in `latency-test`,
@@ -166,11 +176,10 @@ Open:
 - Mutants that survive: at the tile, the top leaf of the FP32 conversion's
   leading-zero count (the accumulator never sets bit 52) and the sum's
   align-gate enable (it reloads a value that is already held); at the unit,
-  the register bridge's load condition for the held access fields stuck at
-  1 (the fields then reload while no request is pending, which only a host
-  that changes them while its request is pending could see, and the register
-  port's protocol forbids that), and the tile sum's slot compare stuck at 1,
-  which is always true at ROWS_PER_TILE = 1, so no test can catch it (r21).
+  the tile sum's slot compare stuck at 1, which is always true at
+  ROWS_PER_TILE = 1, so no test can catch it (r21, and again at commit
+  252101f, where the run `test=bist` now catches the register bridge's load
+  condition for the held access fields stuck at 1, which survived in r21).
 - The unit's route stage takes two to three hours: 11,425 s in r26 (6,512 s
   for the first route, 4,781 s for the second), 6,846 s in r23. In r26 four
   late router iterations ("guides tiles") took 74 minutes on one thread
