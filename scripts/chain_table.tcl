@@ -57,7 +57,7 @@ proc chain_next {net} {
   while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry net inversions after_mux depth
-    if {[dict exists $seen [$net getId]] || $depth > 12} continue
+    if {[dict exists $seen [$net getId]] || $depth > 32} continue
     dict set seen [$net getId] 1
 
     foreach bterm [$net getBTerms] {

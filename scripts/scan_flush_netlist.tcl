@@ -27,6 +27,8 @@ if {[info exists ::env(SCAN_FLUSH_MACRO_CHAINS)]} {
 # The elements that a chain reaches next from a net: a scan flop's SI, the flop behind a
 # scan mux, a macro's scan input or a scan output port. The search runs through buffers,
 # inverters and scan muxes and returns {kind object inversions} for each element found.
+# Hold repair can put several buffers on each side of a scan mux (nine cells on chain 32's
+# head in r28), so the search goes 32 cells deep.
 proc scan_flush_next {net} {
   set found {}
   set queue [list [list $net 0 0 0]]
@@ -34,7 +36,7 @@ proc scan_flush_next {net} {
   while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry net inversions after_mux depth
-    if {[dict exists $seen [$net getId]] || $depth > 8} {
+    if {[dict exists $seen [$net getId]] || $depth > 32} {
       continue
     }
     dict set seen [$net getId] 1

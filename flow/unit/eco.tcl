@@ -38,13 +38,15 @@ foreach row {0 1 2 3} {
   puts [format "unit: tap %d, tiles %.1f ps before the registers on the extraction" $row [tile_gap $row]]
 }
 
-# Setup is repaired to 30 ps, not to the route stage's 10. The port budgets
-# count from the unit's own mean register clock here and from the flat
-# layout's, the tiles' registers included, in flat timing: in r24 the same
-# path from prob_ready into the collector's prob_data[11] met by 15.8 ps here
-# (reference 492.9 ps at SS) and missed by 4.8 ps flat (reference 517.0 ps),
-# a difference of about 21 ps that the unit's own timing cannot see.
-set setup_margin 30
+# Setup is repaired to 40 ps, not to the route stage's 10, on every endpoint
+# under it. The port budgets count from the unit's own mean register clock
+# here and from the flat layout's, the tiles' registers included, in flat
+# timing. In r24 the path from prob_ready into the collector's prob_data[11]
+# met by 15.8 ps here (reference 492.9 ps at SS) and missed by 4.8 ps flat
+# (517.0 ps). In r28 the references were 471.5 and 503.5 ps, and the stage,
+# which then repaired a tenth of the endpoints under 30 ps, left prob_ready
+# into prob_data[26] at +11.5 ps here and -20.5 ps flat.
+set setup_margin 40
 
 # what misses
 set misses {}
@@ -57,6 +59,25 @@ foreach corner {slow fast} {
     lappend misses "$corner hold"
   }
 }
+# Drive the SRAM's clock leaf with the largest buffer. The clock tree stage
+# hangs the SRAM on the nearest register's leaf, whose net then runs past the
+# SRAM's pin to registers beyond it. In r28 a BUFx8 there left three clock
+# pins at 64.5 to 69.0 ps at TT, over sign-off's 60 ps; a BUFx24 gives 55.6 ps.
+set sram_leaf_cell BUFx24_ASAP7_75t_L
+set sram [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeram7_2048x39" ? $inst : [continue]}}] 0]
+set sram_leaf ""
+foreach iterm [[[$sram findITerm clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set sram_leaf [$iterm getInst]
+  }
+}
+if {$sram_leaf eq ""} {
+  error "unit: no driver on the SRAM's clock net"
+}
+if {[[$sram_leaf getMaster] getName] ne $sram_leaf_cell} {
+  lappend misses "SRAM clock leaf [$sram_leaf getName] is a [[$sram_leaf getMaster] getName]"
+}
+
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
 if {$slews} {
@@ -74,13 +95,25 @@ if {![llength $misses]} {
   puts "unit: misses on the extraction: [join $misses {, }]"
   global_route -start_incremental
   set before [note_cells]
+  if {[[$sram_leaf getMaster] getName] ne $sram_leaf_cell} {
+    puts "unit: SRAM clock leaf [$sram_leaf getName] from [[$sram_leaf getMaster] getName] to $sram_leaf_cell"
+    $sram_leaf swapMaster [[ord::get_db] findMaster $sram_leaf_cell]
+  }
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_iterations 200 -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 -skip_last_gasp -verbose
+
+  # Repair hold with the tiles' check arcs derated by 1.15 instead of 1.06,
+  # about 12 ps more on a 131 ps hold arc. In r28 this stage left tile7's
+  # bc_sin[21] at +10.0 ps at FF on the views, and flat timing read -1.3 ps
+  # on the same input.
+  set tile_cells [get_lib_cells */atn_tile]
+  set_timing_derate -cell_check -early 1.15 $tile_cells
   foreach margin {0 10} {
     if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 30 -max_buffer_percent 10 -verbose} message]} {
       puts "unit: hold repair to $margin ps stopped: $message"
     }
   }
+  set_timing_derate -cell_check -early 1.06 $tile_cells
   report_unit_timing 11_eco_repaired
   set changed [legalize_changed $before {}]
 
