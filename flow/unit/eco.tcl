@@ -97,7 +97,13 @@ if {![llength $misses]} {
   set before [note_cells]
   if {[[$sram_leaf getMaster] getName] ne $sram_leaf_cell} {
     puts "unit: SRAM clock leaf [$sram_leaf getName] from [[$sram_leaf getMaster] getName] to $sram_leaf_cell"
-    $sram_leaf swapMaster [[ord::get_db] findMaster $sram_leaf_cell]
+    replace_cell [$sram_leaf getName] $sram_leaf_cell
+
+    # Read the wires again, because repair stops with EST-0104 (inconsistent
+    # parasitics state) after a swap over read parasitics.
+    estimate_parasitics -placement
+    read_spef -corner slow $unit_build/11_eco_input.spef
+    read_spef -corner fast $unit_build/11_eco_input.spef
   }
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 -skip_last_gasp -verbose
