@@ -106,6 +106,17 @@ if {![llength $misses]} {
     read_spef -corner fast $unit_build/11_eco_input.spef
   }
   repair_design -slew_margin 20 -cap_margin 20
+
+  # Repair setup with the core inputs' budgets counted from flat timing's
+  # reference, which is the mean clock over every register, the tiles'
+  # inside included. In r28 it was 502.6 ps at SS against the unit's own
+  # 471.5 ps, and prob_ready into prob_data[62] met here but missed by
+  # 12.6 ps flat. The budgets are put back before the stage reports.
+  set flat_offset 32
+  set core_clock [at_mean_arrival clk_core]
+  set key_inputs [get_ports {key_valid key_data[*] key_token[*] key_query}]
+  set_input_delay {*}$core_clock -max [expr {400 + $flat_offset}] $key_inputs
+  set_input_delay {*}$core_clock -max [expr {500 + $flat_offset}] [get_ports prob_ready]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 -skip_last_gasp -verbose
 
   # Repair hold with the tiles' check arcs derated by 1.15 instead of 1.06,
@@ -120,6 +131,8 @@ if {![llength $misses]} {
     }
   }
   set_timing_derate -cell_check -early 1.06 $tile_cells
+  set_input_delay {*}$core_clock -max 400 $key_inputs
+  set_input_delay {*}$core_clock -max 500 [get_ports prob_ready]
   report_unit_timing 11_eco_repaired
   set changed [legalize_changed $before {}]
 
