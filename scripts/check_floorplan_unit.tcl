@@ -403,14 +403,15 @@ foreach inst [$block getInsts] {
 }
 puts "check_floorplan_unit: chains 32 to 43 of [join [dict values $lengths] {, }] flops, $flops flops in all"
 
-# tile chains pass straight to the tiles' own scan ports
+# Tile chains pass straight to the tiles' own scan ports, through hold
+# buffers only (eight on test_scan_in[13] in r28).
 for {set tile 0} {$tile < 8} {incr tile} {
   for {set chain 0} {$chain < 4} {incr chain} {
     set port [expr {4 * $tile + $chain}]
     foreach {outer inner} [list test_scan_in\[$port\] test_scan_in\[$chain\] test_scan_out\[$port\] test_scan_out\[$chain\]] {
       set net [[$block findBTerm $outer] getNet]
       set reached 0
-      for {set depth 0} {$depth < 8 && !$reached} {incr depth} {
+      for {set depth 0} {$depth <= 32 && !$reached} {incr depth} {
         set next NULL
         foreach iterm [$net getITerms] {
           if {[[$iterm getInst] getName] eq "u_tile$tile" && [[$iterm getMTerm] getName] eq $inner} {
