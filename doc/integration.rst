@@ -169,11 +169,10 @@ Chains     Clock     Flops a chain     Content
 =========  ========  ================  ==========================================
 0 to 31    clk_core  753 or 754        tile ``t`` holds chains ``4t`` to ``4t+3``,
                                        its own chains 0 to 3
-32 to 42   clk_core  655 or 656        the unit's core flops, the shortest chain
-                                       headed by the core reset synchronizer's
-                                       second stage (chain 32 in the
-                                       present database)
-43         clk_reg   146               the register bridge, headed by the register
+32 to 42   clk_core  655 or 656        the unit's core flops, chain 32 headed
+                                       by the core reset synchronizer's second
+                                       stage
+43         clk_reg   147               the register bridge, headed by the register
                                        reset synchronizer's second stage
 =========  ========  ================  ==========================================
 

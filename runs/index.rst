@@ -265,3 +265,12 @@ and what followed. A dash means that the stage was not reached.
      - 0 (unit global route)
      - tile 0; unit 70 after the first route's iteration 3
      - 5,772.3 cell area (tile)
+   * - r28
+     - both
+     - rebuild on the register bridge change (252101f); tile SIGNOFF PASS; unit's change stage run three times (SRAM clock leaf, setup repair to 40 ps on flat's port reference, tile-input hold derate): unit SIGNOFF PASS; flat setup -2.7 ps at SS on prob_ready (open), flat hold +8.6 ps
+     - -2.7 flat (tile +114.2; unit +9.4)
+     - -10.5 flat (0 at both levels)
+     - tile +14.3; unit +9.2; flat +8.6 (FF)
+     - 0 (unit global route)
+     - 0
+     - 5,772.3 tile, 5,736.2 unit (cell area)
