@@ -317,8 +317,9 @@ run that covers it. Bench runs are named by their plusargs in
      - run r27: tile clock tree stage 1,142 hold buffers before, 80 after;
        unit clock tree stage on one placement 5,090 before, 1,774 after
        (scan inputs 3,302 and 246); scan flush on all 44 chains of the
-       unit's clock tree database and on the routed tile. Not yet run end
-       to end.
+       unit's clock tree database and on the routed tile. Run r28, both
+       levels routed: 333 scan-input hold buffers of 4,940 in the unit's
+       final database, scan flush on all 44 chains.
    * - 28
      - Nearly every tile input needs a hold buffer at FF. The tiles'
        registers arrive about 11 ps before the spine's at SS and about 9 ps
@@ -332,7 +333,9 @@ run that covers it. Bench runs are named by their plusargs in
        alone would move the tile paths towards the 25 ps launch-to-capture
        target at SS.
      - run r27: 236 tile-input hold buffers at the clock tree stage before
-       the order and 288 after; not yet changed
+       the order and 288 after; run r28: 3,483 of the final database's
+       4,940, after the change stage repaired the tiles' inputs with their
+       check arcs derated 1.15 (flat FF hold +8.6 ps); not yet changed
    * - 29
      - The insertion delay has no budget. The unit's registers are balanced
        to the tiles' pins plus the tiles' own tree, about 490 ps at SS, and
@@ -353,5 +356,19 @@ run that covers it. Bench runs are named by their plusargs in
        markers after every iteration (commit 8754b42).
      - run r27: after the first route's third iteration, 49 of 70
        violations within 2 um of one VSS via stack in the register file
-       west of the SRAM; the stage time is not yet under 7,200 s
+       west of the SRAM; run r28: first route 4,921 s and route stage
+       716 s, both under 7,200 s, with the late iterations taking 11
+       minutes
+   * - 31
+     - The unit's sign-off counts its input budgets from the mean clock of
+       its own registers, and flat timing from the mean over every
+       register, the tiles' inside included: 471.5 ps against 502.6 ps at
+       SS in r28. An input path that meets at the unit can miss flat.
+     - medium
+     - The change stage repairs setup to 40 ps on every endpoint under it,
+       with the core inputs' max budgets 32 ps later during that repair
+       (commits 092e0ee and 283eaab). Open: the route stage's hold buffer
+       on prob_ready stays on the path.
+     - run r28: flat setup at SS on prob_ready -20.5, -12.6 and -2.7 ps in
+       the change stage's three runs; unit sign-off passed in the last two
 
