@@ -223,6 +223,6 @@ What was not run
 
 ``make signoff`` did not run as one command: the stages ran as make targets,
 and the change stage three times with the commits above in between. The
-memory BIST's gate-level runs (``bist-fault-gate``) and the release runs
-were not run on r28's outputs. The unit's TT and FF power runs were not
-repeated.
+release runs were not run on r28's outputs, and the unit's TT and FF power
+runs were not repeated. The memory BIST's six runs (``bist-fault-gate``)
+passed on the third run's final netlist, with the tiles in RTL.

@@ -109,8 +109,8 @@ Closed:
 - The early sign-off run passes on the placed tile and on the unit.
 - The reference model's own check, the memory BIST against four planted SRAM
   faults, and the four-state reset check in Icarus pass. The memory BIST's
-  six runs also pass on the unit's final netlist of r21, with the tiles in
-  RTL (`make bist-fault-gate`, commit d0fa142); they were not run on r28's.
+  six runs also pass on the unit's final netlist of r28, with the tiles in
+  RTL (`make bist-fault-gate`).
 
 Open:
 
