@@ -72,7 +72,7 @@ given in its commit message.
 | channels | at most 12 um | 6.48 um | r03 |
 | SLVT share | at most 35% of cells | 0% (LVT only), both final databases | r28 |
 | power | peak-load workload at SS, SRAM at 4 mW | tile 11.50 mW over the key stream; unit 113.83 mW with its eight tiles | r28 |
-| IR drop, tile | 1.0% tile share | worst rail 0.603% (3.80 mV) over the key stream | r12 |
+| IR drop, tile | 1.0% tile share | worst rail 0.598% (3.76 mV) over the key stream (`ir-sum`) | r28 |
 | IR drop, unit and sum | 1.4% unit, 2.4% in sum at peak load (3.0% at 1.25 times) | unit 0.892% (`ir-sum`); sum 1.387% at peak load and 1.734% at 1.25 times on VDD, 1.179% and 1.473% on VSS (`ir-sum`) | r28 |
 | DRC, LVS | no class beyond a stock block's | drc and lvs checks pass at both levels | r28 |
 | die area | tile at most 9,450 um2, unit at most 99,650 um2 | 9,447.8 and 99,643 um2 | r28 |
