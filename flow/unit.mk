@@ -40,9 +40,9 @@ UNIT_cts_INPUTS := flow/unit/cts.tcl flow/unit/geometry.tcl flow/unit/clock.tcl 
   $(UNIT_BUILD)/7_place.odb
 UNIT_groute_INPUTS := flow/unit/groute.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_BUILD)/8_cts.odb
 UNIT_route_first_INPUTS := flow/unit/route_first.tcl $(UNIT_BUILD)/9_groute.odb
-UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/eco_route.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
+UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/budgets.tcl flow/unit/eco_route.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
   $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route_first.odb
-UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/eco_route.tcl flow/unit/eco_restart.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
+UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/budgets.tcl flow/unit/eco_route.tcl flow/unit/eco_restart.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
   $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route.odb
 UNIT_finish_INPUTS := flow/unit/finish.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) \
   $(UNIT_BUILD)/11_eco.odb

@@ -11,6 +11,7 @@ source flow/unit/corners.tcl
 source flow/unit/clock.tcl
 source flow/unit/reroute.tcl
 source flow/unit/eco_route.tcl
+source flow/unit/budgets.tcl
 read_db $unit_build/10_route.odb
 read_unit_corners
 set ::clock_tree_built 1
@@ -29,6 +30,7 @@ exec openroad -no_init -threads 4 -exit -log $unit_build/logs/11_eco_extract.log
 estimate_parasitics -placement
 read_spef -corner slow $unit_build/11_eco_input.spef
 read_spef -corner fast $unit_build/11_eco_input.spef
+unit_extracted_budgets
 report_unit_timing 11_eco_input
 
 # the tiles' clock against the registers', as a figure
@@ -104,19 +106,14 @@ if {![llength $misses]} {
     estimate_parasitics -placement
     read_spef -corner slow $unit_build/11_eco_input.spef
     read_spef -corner fast $unit_build/11_eco_input.spef
+    unit_extracted_budgets
   }
   repair_design -slew_margin 20 -cap_margin 20
 
-  # Repair setup with the core inputs' budgets counted from flat timing's
-  # reference, which is the mean clock over every register, the tiles'
-  # inside included. In r28 it was 502.6 ps at SS against the unit's own
-  # 471.5 ps, and prob_ready into prob_data[62] met here but missed by
-  # 12.6 ps flat. The budgets are put back before the stage reports.
-  set flat_offset 32
-  set core_clock [at_mean_arrival clk_core]
-  set key_inputs [get_ports {key_valid key_data[*] key_token[*] key_query}]
-  set_input_delay {*}$core_clock -max [expr {400 + $flat_offset}] $key_inputs
-  set_input_delay {*}$core_clock -max [expr {500 + $flat_offset}] [get_ports prob_ready]
+  # Repair setup and hold with the core inputs' max budgets counted from
+  # flat timing's reference (flow/unit/budgets.tcl). With the SDC's budgets,
+  # prob_ready into prob_data[62] met here in r28 but missed by 12.6 ps flat.
+  unit_flat_budgets 1
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 -skip_last_gasp -verbose
 
   # Repair hold with the tiles' check arcs derated by 1.15 instead of 1.06,
@@ -131,8 +128,7 @@ if {![llength $misses]} {
     }
   }
   set_timing_derate -cell_check -early 1.06 $tile_cells
-  set_input_delay {*}$core_clock -max 400 $key_inputs
-  set_input_delay {*}$core_clock -max 500 [get_ports prob_ready]
+  unit_flat_budgets 0
   report_unit_timing 11_eco_repaired
   set changed [legalize_changed $before {}]
 

@@ -4,6 +4,7 @@ source flow/unit/corners.tcl
 source flow/unit/clock.tcl
 source flow/unit/reroute.tcl
 source flow/unit/eco_route.tcl
+source flow/unit/budgets.tcl
 read_db $unit_build/10_route_first.odb
 read_unit_corners
 set ::clock_tree_built 1
@@ -34,6 +35,7 @@ exec openroad -no_init -threads 4 -exit -log $unit_build/logs/10_route_extract.l
 estimate_parasitics -placement
 read_spef -corner slow $unit_build/10_route_first.spef
 read_spef -corner fast $unit_build/10_route_first.spef
+unit_extracted_budgets
 report_unit_timing 10_route_first
 report_check_types -max_slew -max_capacitance -violators
 
@@ -163,6 +165,7 @@ puts "unit: [dict keys $extracted_nets] timed on placement estimates"
 estimate_parasitics -placement
 read_spef -corner slow $unit_build/10_route_kept.spef
 read_spef -corner fast $unit_build/10_route_kept.spef
+unit_extracted_budgets
 measure_registers $registers
 foreach row {0 1 2 3} {
   puts [format "unit: tap %d, tiles %.1f ps before the registers after the change" $row [tile_gap $row]]
@@ -179,14 +182,23 @@ report_unit_timing 10_route_clock
 #    added, two hold buffers on prob_ready read as 56 ps with a 0.5 fF net,
 #    got a 39 um wire in the second route and left setup at -17.8 ps into
 #    prob_data.
+#    The port budgets count from the register that the extraction puts
+#    nearest the mean, as in sign-off, and setup and hold repair see the
+#    core inputs' max budgets as flat timing counts them
+#    (flow/unit/budgets.tcl). In r28, with the budgets of the tree without
+#    wires, this stage put the hold buffer u_collector/hold8759 (20.2 ps at
+#    SS) on the path from prob_ready into prob_data[11], which then met by
+#    31.1 ps in the unit and missed by 2.7 ps flat.
 set before [note_cells]
 repair_design -slew_margin 20 -cap_margin 20
+unit_flat_budgets 1
 repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 200 -skip_last_gasp -verbose
 foreach margin {0 10} {
   if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 30 -max_buffer_percent 10 -verbose} message]} {
     puts "unit: hold repair to $margin ps stopped: $message"
   }
 }
+unit_flat_budgets 0
 report_unit_timing 10_route_repaired
 
 # Legalize what changed, take the wires off every net that changed, and route
