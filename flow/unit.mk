@@ -44,7 +44,7 @@ UNIT_route_INPUTS := flow/unit/route.tcl flow/unit/budgets.tcl flow/unit/eco_rou
   $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route_first.odb
 UNIT_eco_INPUTS := flow/unit/eco.tcl flow/unit/budgets.tcl flow/unit/eco_route.tcl flow/unit/eco_restart.tcl flow/unit/clock.tcl flow/unit/reroute.tcl flow/unit/extract.tcl \
   $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) $(UNIT_BUILD)/10_route.odb
-UNIT_finish_INPUTS := flow/unit/finish.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) \
+UNIT_finish_INPUTS := flow/unit/finish.tcl flow/unit/budgets.tcl $(UNIT_CORNER_TCL) $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) \
   $(UNIT_BUILD)/11_eco.odb
 UNIT_gds_INPUTS := flow/unit/gds.py $(UNIT_BUILD)/final.def $(wildcard build/atn_tile/final.gds)
 UNIT_views_INPUTS := flow/unit/views.tcl flow/common/kit.tcl $(UNIT_FUNC_SDC) $(UNIT_SIGNOFF_TILE_LIBS) \

@@ -1,6 +1,7 @@
 # atn_unit fill and final database
 
 source flow/unit/corners.tcl
+source flow/unit/budgets.tcl
 read_db $unit_build/11_eco.odb
 read_unit_corners
 set ::clock_tree_built 1
@@ -58,6 +59,7 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $unit_build/final.spef
 read_spef -corner slow $unit_build/final.spef
 read_spef -corner fast $unit_build/final.spef
+unit_extracted_budgets
 report_unit_timing final
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $unit_build/reports/final_latency.rpt
