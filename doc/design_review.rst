@@ -360,15 +360,18 @@ run that covers it. Bench runs are named by their plusargs in
        716 s, both under 7,200 s, with the late iterations taking 11
        minutes
    * - 31
-     - The unit's sign-off counts its input budgets from the mean clock of
-       its own registers, and flat timing from the mean over every
-       register, the tiles' inside included: 471.5 ps against 502.6 ps at
-       SS in r28. An input path that meets at the unit can miss flat.
+     - The unit's sign-off counts its input budgets from the register
+       nearest the mean clock of its own registers, and flat timing from
+       the mean over every register, the tiles' inside included: 471.8 ps
+       against 503.4 ps at SS in r28. An input path that meets at the unit
+       can miss flat. The unit's stages also chose their reference register
+       before their extraction, 13 ps earlier than sign-off's.
      - medium
-     - The change stage repairs setup to 40 ps on every endpoint under it,
-       with the core inputs' max budgets 32 ps later during that repair
-       (commits 092e0ee and 283eaab). Open: the route stage's hold buffer
-       on prob_ready stays on the path.
-     - run r28: flat setup at SS on prob_ready -20.5, -12.6 and -2.7 ps in
-       the change stage's three runs; unit sign-off passed in the last two
-
+     - The route, change and finish stages read the SDC again once the
+       extraction is loaded, and the route and change stages repair setup
+       and hold with the core inputs' max budgets 32 ps later, at flat
+       timing's reference (``flow/unit/budgets.tcl``, commits 9ddd330 and
+       6706893).
+     - run r28: flat setup at SS on prob_ready -20.5, -12.6 and -2.7 ps;
+       run r29: flat timing passes, setup +8.6 ps at SS (prob_ready
+       +11.7 ps) and hold +8.4 ps at FF

@@ -274,3 +274,12 @@ and what followed. A dash means that the stage was not reached.
      - 0 (unit global route)
      - 0
      - 5,772.3 tile, 5,736.2 unit (cell area)
+   * - r29
+     - unit
+     - route stage to sign-off on r28's first route (9ddd330): port budgets from the extraction's reference register, route stage's repair at flat timing's input budgets; unit SIGNOFF PASS, flat timing PASS
+     - +8.6 (unit and flat)
+     - 0
+     - unit +9.1; flat +8.4 (FF)
+     - 0 (unit global route, r28)
+     - 0
+     - 5,723.5 unit (cell area)
