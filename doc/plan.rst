@@ -794,6 +794,16 @@ Every ``-min`` delay is 0. In shift both clocks run at 10 ns, ``test_mode`` and
 flow's own runs leave the two free and give their setup paths nine core cycles,
 one shift period, so that shift paths are repaired with the rest.
 
+A port delay counts, more exactly, from the register whose clock arrival is
+nearest the mean (``at_mean_arrival``), and that register follows the
+wires. The unit's route, change and finish stages read the constraints
+again once their extraction is loaded, so that they count from the
+register that sign-off counts from; chosen before the extraction, it came
+13 ps early in r28. Flat timing of both levels counts from the mean over
+every register, the tiles' inside included, about 32 ps later at SS (r28),
+so the route and change stages repair setup and hold with the key, query
+and ``prob_ready`` max budgets 32 ps later than the constraints give.
+
 The two clocks are asynchronous. Each crossing has a bound of one core period,
 1111 ps, without clock latency, and no hold check. The bounds cover the
 register request into the core's synchronizer, the held access fields
