@@ -125,7 +125,8 @@ Flat timing on both levels' final netlists and sign-off SPEFs passed::
 
 Its worst setup path is the unit's own (``read_ptr_q[0]`` into
 ``prob_data[33]``); ``prob_ready`` into ``prob_data[57]`` meets by
-11.7 ps (r28: -2.7 ps into ``prob_data[11]``).
+11.7 ps (r28: -2.7 ps into ``prob_data[11]``). Flat timing's reference
+was 503.1 ps at SS (r28: 503.4 ps).
 
 The scan flush on both final databases (4 and 44 chains), ``reset-x-test``,
 ``latency-test``, ``vt-share`` (0% SLVT on 44,245 and 37,509 logic cells),
