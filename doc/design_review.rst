@@ -335,7 +335,8 @@ run that covers it. Bench runs are named by their plusargs in
      - run r27: 236 tile-input hold buffers at the clock tree stage before
        the order and 288 after; run r28: 3,483 of the final database's
        4,940, after the change stage repaired the tiles' inputs with their
-       check arcs derated 1.15 (flat FF hold +8.6 ps); not yet changed
+       check arcs derated 1.15 (flat FF hold +8.6 ps); run r30: 2,855 of
+       4,201 (flat FF hold +6.3 ps, on a tile input); not yet changed
    * - 29
      - The insertion delay has no budget. The unit's registers are balanced
        to the tiles' pins plus the tiles' own tree, about 490 ps at SS, and
@@ -374,4 +375,5 @@ run that covers it. Bench runs are named by their plusargs in
        6706893).
      - run r28: flat setup at SS on prob_ready -20.5, -12.6 and -2.7 ps;
        run r29: flat timing passes, setup +8.6 ps at SS (prob_ready
-       +11.7 ps) and hold +8.4 ps at FF
+       +11.7 ps) and hold +8.4 ps at FF; run r30 (make signoff from a
+       clean clone): setup +35.2 ps at SS, hold +6.3 ps at FF

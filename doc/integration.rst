@@ -11,11 +11,11 @@ a test port. Everything but the register port runs on ``clk_core`` at
 Nettle-ATN interface, and the arithmetic, floorplan and clocking in the
 Nettle-ATN plan.
 
-Both levels pass their whole sign-off runs on the current RTL: the tile in
-run r28 and the unit in run r29, where flat timing of both levels together
-passes too. Release 1.0 (runs r21 and r22) predates the current RTL.
-Sections below that give an earlier run's figures say so; the figures of
-r28 and r29 are in `Figures`_, and what stays open is under
+Both levels pass their whole sign-off runs on the current RTL in run r30,
+``make signoff`` from a clean clone, where flat timing of both levels
+together passes too. Release 1.0 (runs r21 and r22) predates the current
+RTL. Sections below that give an earlier run's figures say so; the figures
+of r30 are in `Figures`_, and what stays open is under
 `Open items and limits`_.
 
 Hand-off files
@@ -53,7 +53,7 @@ or atn_unit)
 
 Note that the three SPEF files of a level are one extraction with the kit's
 single set of rules, copied under each corner's name, so they are byte for
-byte the same, and sign-off timed every corner with it (r29). The flow's
+byte the same, and sign-off timed every corner with it (r30). The flow's
 own ``final.spef``, written in the finish stage, holds the same values and
 differs only in its hierarchy divider (``/`` against ``|``), so it is not
 handed off.
@@ -106,24 +106,24 @@ In scan shift both run at 10 ns. Their pins are on the north edge over the
 spine. The clock tree balances the tiles' clock pins with the unit's own
 registers, so each clock has one insertion delay to plan for. The figures below
 are the mean arrivals at the registers of each clock, midway between early
-and late, from sign-off's timing of the final unit in run r29 (func mode).
+and late, from sign-off's timing of the final unit in run r30 (func mode).
 The port budgets count from the register nearest that mean.
 
 =========  ======  ===========  ===========  ===========
 Clock      Period  SS (ps)      TT (ps)      FF (ps)
 =========  ======  ===========  ===========  ===========
-clk_core   1111    439.7        332.2        270.3
-clk_reg    10000   125.7        90.3         70.4
+clk_core   1111    458.4        345.6        280.5
+clk_reg    10000   124.9        89.7         70.0
 =========  ======  ===========  ===========  ===========
 
 The port skew, the spread of the port registers' arrivals about that mean,
-is 28.7 ps at SS for ``clk_core`` and 4.4 ps for ``clk_reg`` (r29). The
-latest arrivals at SS, with the 5% late derate, reach 503.2 ps at a free
-register of the spine, 505.4 ps at the SRAM's clock pin and 517.1 ps at a
+is 28.8 ps at SS for ``clk_core`` and 4.5 ps for ``clk_reg`` (r30). The
+latest arrivals at SS, with the 5% late derate, reach 519.6 ps at a free
+register of the spine, 518.5 ps at the SRAM's clock pin and 520.7 ps at a
 tile's registers (its clock pin plus the clock tree of its view); the
-earliest of them is 442.0 ps, at a gated register (``clock-report``, r29). Inside a
-tile the mean arrival from its ``clk_core`` pin is 254.9 ps at SS,
-184.8 ps at TT and 145.7 ps at FF (the tile's sign-off run r28, with the
+earliest of them is 465.4 ps, at a gated register (``clock-report``, r30).
+Inside a tile the mean arrival from its ``clk_core`` pin is 254.9 ps at SS,
+184.8 ps at TT and 145.7 ps at FF (the tile's sign-off run in r30, with the
 driving cell of its constraints on the clock port).
 
 Resets
@@ -191,8 +191,7 @@ To shift, hold ``rst_core_n`` and ``rst_reg_n`` at 1, set ``test_mode`` and
 The flush testbench drives both clocks from one source and the scan inputs on
 the falling edge, so a bit driven before rising edge ``c`` is seen at the
 falling edge ``c + LENGTH``. The longest chain takes 754 shift clocks. The
-flush passes on every chain of the final databases of runs r28 (tile) and
-r29 (unit). No
+flush passes on every chain of the final databases of run r30. No
 capture cycle (``test_scan_enable`` at 0 with ``test_mode`` at 1) has been
 simulated, and no test patterns exist.
 
@@ -239,31 +238,31 @@ drops on each rail is checked against 2.4% at the peak load.
 Figures
 -------
 
-The figures are those of the tile's whole sign-off run in r28 and the
-unit's in r29, with the project's own scripts on the same outputs. Setup is
+The figures are those of both levels' whole sign-off runs in r30, with the
+project's own scripts on the same outputs. Setup is
 at SS (0.63 V, 100 C) with 5% derates and 33 ps uncertainty, and hold at SS
 and FF with 8 ps. Power and drop are over the workload's key stream.
 
 =====================================  ==========================================  ===================  =====
 Quantity                               Limit                                       Measured             Run
 =====================================  ==========================================  ===================  =====
-tile setup slack, func SS              0                                           +114.2 ps            r28
-tile hold slack                        0                                           +14.3 ps (FF)        r28
-unit setup slack, func SS              0                                           +8.6 ps              r29
-unit output setup slack, func SS       0                                           +91.1 ps             r29
-unit hold slack                        0                                           +9.1 ps (FF)         r29
-flat setup and hold, both levels       0                                           +8.6 ps (SS),        r29
-                                                                                   +8.4 ps (FF)
-unit slew at SS                        0.32 ns                                     0.296 ns worst       r29
-power of a tile                        none                                        11.50 mW             r28
-power of the unit, tiles and SRAM      none                                        113.8 mW             r29
-IR drop, tile                          1.0%                                        0.598% (VSS)         r28
-IR drop, unit                          1.4%                                        0.891% (VDD)         r29
-IR drop, sum at peak load              2.4%                                        1.387% (VDD)         r29
-IR drop, sum at 1.25 times peak load   3.0%                                        1.734% (VDD)         r29
-DRC, LVS                               no class beyond a stock block's             pass                 r28, r29
-key interval                           8.0 cycles                                  8.0                  r29
-die area, unit                         99,650 um2                                  99,643.2 um2         r29
+tile setup slack, func SS              0                                           +114.2 ps            r30
+tile hold slack                        0                                           +14.3 ps (FF)        r30
+unit setup slack, func SS              0                                           +50.4 ps             r30
+unit output setup slack, func SS       0                                           +106.9 ps            r30
+unit hold slack                        0                                           +9.6 ps (FF)         r30
+flat setup and hold, both levels       0                                           +35.2 ps (SS),       r30
+                                                                                   +6.3 ps (FF)
+unit slew at SS                        0.32 ns                                     0.294 ns worst       r30
+power of a tile                        none                                        11.50 mW             r30
+power of the unit, tiles and SRAM      none                                        113.65 mW            r30
+IR drop, tile                          1.0%                                        0.598% (VSS)         r30
+IR drop, unit                          1.4%                                        0.867% (VSS)         r30
+IR drop, sum at peak load              2.4%                                        1.387% (VDD)         r30
+IR drop, sum at 1.25 times peak load   3.0%                                        1.734% (VDD)         r30
+DRC, LVS                               no class beyond a stock block's             pass                 r30
+key interval                           8.0 cycles                                  8.0                  r30
+die area, unit                         99,650 um2                                  99,643.2 um2         r30
 =====================================  ==========================================  ===================  =====
 
 Testing
@@ -288,19 +287,19 @@ simulation in Icarus in which no control output is unknown after reset.
 Open items and limits
 ---------------------
 
-These stand open at run r29:
+These stand open at run r30:
 
 - Launch and capture clocks differ by more than the project's 25 ps budget on
-  1,030 of 16,259 register paths at SS, worst 40.6 ps (``clock-report``),
+  1,090 of 16,259 register paths at SS, worst 38.3 ps (``clock-report``),
   mostly data paths between free and gated registers. Sign-off's timing,
   which counts the skew, passes.
-- The unit carries 4,807 hold buffers, 3,427 of them on the tiles' inputs.
+- The unit carries 4,201 hold buffers, 2,855 of them on the tiles' inputs.
 - The tile views hold nominal delays, because ``write_timing_model`` leaves
   the constraints' derates out: a tile input's hold arc reads about 5.7%
   short and its setup arc about 7% long. The unit's stages derate the
   tiles' check arcs before their repair, and flat timing, which reads both
-  levels' netlists, met hold by 8.4 ps at FF. Allow for it if you time the
-  unit on the tile views.
+  levels' netlists, met hold by 6.3 ps at FF, on a tile input. Allow for it
+  if you time the unit on the tile views.
 - Flat timing counts the port budgets from the mean clock over every
   register, the tiles' inside included, which came 31.6 ps after the
   unit's own reference at SS in r28. The unit's flow repairs the core
@@ -308,15 +307,13 @@ These stand open at run r29:
   own budgets, count from the unit's mean in `Clocks`_.
 - Mutants survive at both levels (29 of 30 and 19 of 20 at the tile, 30 of 30
   and 19 of 20 at the unit), above the bars of 26 of 30 and 14 of 20.
-- ``make signoff`` last ran end to end from a clean clone at one commit in
-  r26 (commit 208988c, ``runs/r26_make_signoff.rst``). r28 and r29 ran
-  their stages one target at a time. ``make signoff`` ends with an error
-  while the launch and capture clock target is open.
+- ``make signoff`` ends with an error while the launch and capture clock
+  target is open (r30, ``runs/r30_make_signoff.rst``).
 - The unit's flow does not repeat bit for bit at 8 threads (its detailed
   placement's mirroring differs by a few cells), so a rebuild gives near,
   not equal, figures.
 - A change after routing costs the router a pass over the changed nets of
-  the unit (705 s on 12 threads for 3,486 nets in r29's change stage).
+  the unit (610 s on 12 threads for 3,272 nets in r30's change stage).
 
 These are limits of the design as built:
 
@@ -332,13 +329,13 @@ These are limits of the design as built:
   ============================  ========  =======================  ========================  =====
   Part                          Estimate  Ceiling                  Measured                  Run
   ============================  ========  =======================  ========================  =====
-  tile                          26,000    52,000                   42,407 synthesized,       r28
+  tile                          26,000    52,000                   42,407 synthesized,       r30
                                                                    44,245 routed
-  unit's own logic              16,000    32,000                   30,392 synthesized,       r29
-                                                                   37,509 placed
-  all levels, placed            224,000   none                     391,469 placed (eight     r28, r29
+  unit's own logic              16,000    32,000                   30,392 synthesized,       r30
+                                                                   36,868 placed
+  all levels, placed            224,000   none                     390,828 placed (eight     r30
                                                                    tiles of 44,245 and the
-                                                                   unit's 37,509); 342,042
+                                                                   unit's 36,868); 342,042
                                                                    without buffers and ties
   ============================  ========  =======================  ========================  =====
 

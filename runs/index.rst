@@ -283,3 +283,12 @@ and what followed. A dash means that the stage was not reached.
      - 0 (unit global route, r28)
      - 0
      - 5,723.5 unit (cell area)
+   * - r30
+     - both
+     - make signoff from a clean clone, ending at d48bdbc: tile SIGNOFF PASS (byte for byte r28's), unit SIGNOFF PASS, flat timing PASS; signoff-scripts fail on clock-report alone
+     - +35.2 flat (tile +114.2; unit +50.4)
+     - 0
+     - tile +14.3; unit +9.6; flat +6.3 (FF)
+     - 0 (unit global route)
+     - 0
+     - 5,772.3 tile, 5,675.6 unit (cell area)

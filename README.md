@@ -10,41 +10,42 @@ sums to the P·V matrix engine. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
 ![Routed tile (r27)](runs/r27_tile_routed.png)
-![Routed unit (r29)](runs/r29_unit_routed.png)
+![Routed unit (r30)](runs/r30_unit_routed.png)
 
 ## Status
 
-Run r28 (`runs/r28_register_reset.rst`) rebuilt both levels from an empty
-build folder on the RTL of commit 252101f, in which the register bridge
-keeps a request that has reached the core through a register reset. Run
-r29 (`runs/r29_flat_budgets.rst`) ran the unit's route stage, change stage,
-finish, GDS and views again at commit 9ddd330, on r28's first route, whose
-stages' inputs had not changed. The unit's stages now count the port
-budgets from the reference register of the extraction, and the route stage
-repairs with the core inputs' budgets at flat timing's reference.
+Run r30 (`runs/r30_make_signoff.rst`) built both levels from a clean clone
+with an empty build folder and ended with `make signoff` at commit d48bdbc,
+on the RTL of commit 252101f. The stages up to the unit's first detailed
+route were built by make at commit 9ddd330; the commits after it change
+only the unit's finish report, documents and `runs/`, and the stamps found
+those stages' inputs unchanged at d48bdbc.
 
-- Tile: SIGNOFF PASS, 27 passed (setup +114.2 ps, hold +14.3 ps), r28,
-  recorded to `runs/signoff.csv`.
-- Unit: SIGNOFF PASS, 30 passed (setup +8.6 ps at SS, hold +9.1 ps), r29,
-  with no row of the command's checks in `signoff/pending`. r28's unit
-  sign-off (+9.4 and +9.2 ps) is the one recorded to `runs/signoff.csv`.
-- Project scripts on r29's outputs: flat timing (setup +8.6 ps at SS, hold
-  +8.4 ps at FF), `ir-sum`, the scan flush of all 44 chains, `vt-share`,
-  both floorplan checks, `reset-x-test`, `latency-test` and
-  `bist-fault-gate` pass. `clock-report` fails on its open target (below).
+- Tile: SIGNOFF PASS, 26 passed (setup +114.2 ps, hold +14.3 ps), byte for
+  byte r28's tile, recorded to `runs/signoff.csv`.
+- Unit: SIGNOFF PASS, 28 passed (setup +50.4 ps at SS, hold +9.6 ps),
+  recorded to `runs/signoff.csv`, with no row of the command's checks in
+  `signoff/pending`.
+- Project scripts on the same outputs: flat timing (setup +35.2 ps at SS,
+  hold +6.3 ps at FF), `ir-sum`, the scan flush of all 44 chains,
+  `vt-share`, both floorplan checks, `reset-x-test`, `latency-test` and
+  `bist-fault-gate` pass. `clock-report` fails on its open target (below),
+  so `make signoff` ends with an error there.
+- The lock check has nothing to compare in a clone without the lock beside
+  it (N/A in r30); in this checkout it passes.
 
-So both levels pass the command's sign-off and the project's flat timing;
-the clock target stays open. `make signoff` has not been run end to end
-at one commit since r26 (commit 208988c): r28 and r29 ran their stages one
-target at a time. The release runs (`signoff run --release`, r22) of
-release 1.0 predate the bridge change.
+So both levels pass the command's sign-off and the project's flat timing in
+one `make signoff`; the clock target stays open. The release runs
+(`signoff run --release`, r22) of release 1.0 predate the register bridge
+change.
 
 Where the figures come from:
 
-- tile: r28, at commit afa369c (r27's second build repeated cell for cell).
-- unit: r29, at commit 9ddd330 (later commits change the finish stage's
-  report, which wrote the same `final.odb` and `final.def` again, and
-  documents and `runs/`).
+- tile and unit: r30, at commit d48bdbc (later commits change only
+  documents, `runs/` and `runs/signoff.csv`'s recorded figures).
+- run r29 (`runs/r29_flat_budgets.rst`) found that the unit's stages chose
+  their port reference register before their extraction, and closed flat
+  setup (-2.7 ps in r28) on r28's first route.
 - release 1.0 (`doc/release.rst`, tag `v1.0`): runs r20 and r21, release
   runs r22 (`runs/r22_release.rst`), the tile's at commit 9ffc308 and the
   unit's at commit e1d97d6, both SIGNOFF PASS.
@@ -55,34 +56,35 @@ given in its commit message.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, tile | 1111 ps at SS, 5% OCV, 33 ps uncertainty | +114.2 ps worst slack, routed and extracted, signoff | r27, r28 |
-| core clock, unit | as above | +8.6 ps at SS on the tiles' views (the collector's `read_ptr_q[0]` into `prob_data[33]`), signoff; flat +8.6 ps (`flat-timing`, func SS; `prob_ready` +11.7 ps) | r29 |
-| hold, tile | 8 ps uncertainty, SS and FF | +14.3 ps (FF), signoff | r27, r28 |
-| hold, unit | as above | +9.1 ps on the tiles' views, signoff; flat +8.4 ps (func and shift, FF) | r29 |
-| slew, unit | 0.32 ns, the max transition of 320 ps in the kit's standard-cell Liberty (the unit's SDC sets none) | no pin over (electrical) | r29 |
-| launch to capture clock, unit | at most 25 ps on every register path at SS after routing | not met: 1,030 of 16,259 paths over, worst 40.6 ps (`clock-report`; r28: 912, worst 39.9 ps) | r29 |
+| core clock, tile | 1111 ps at SS, 5% OCV, 33 ps uncertainty | +114.2 ps worst slack, routed and extracted, signoff | r28, r30 |
+| core clock, unit | as above | +50.4 ps at SS on the tiles' views (the collector's `read_ptr_q[0]` into `prob_data[2]`), signoff; flat +35.2 ps (`flat-timing`, func SS) | r30 |
+| hold, tile | 8 ps uncertainty, SS and FF | +14.3 ps (FF), signoff | r28, r30 |
+| hold, unit | as above | +9.6 ps on the tiles' views, signoff; flat +6.3 ps (func and shift, FF, on a tile input) | r30 |
+| slew, unit | 0.32 ns, the max transition of 320 ps in the kit's standard-cell Liberty (the unit's SDC sets none) | no pin over (electrical; worst 0.294 ns at SS) | r30 |
+| launch to capture clock, unit | at most 25 ps on every register path at SS after routing | not met: 1,090 of 16,259 paths over, worst 38.3 ps (`clock-report`; r29: 1,030, worst 40.6 ps) | r30 |
 | key interval | at most 8.0 cycles | 8.0 (workload and every-maximum-rising runs) | bench, r21 |
 | fixed latencies | cos/sin within 11 cycles, probability within 14 | 11 and 14 cycles at every tile port (RTL) | `latency-test` |
-| tile cells | at most 52,000 (estimate 26,000) | 42,407 synthesized, 44,245 routed (taps and fill left out) | r27, r28 |
-| unit's own cells | at most 32,000 (estimate 16,000) | 30,392 synthesized, 37,509 placed (`vt-share`, taps and fill left out) | r29 |
-| all levels | about 224,000 placed cells (estimate) | 391,469 placed (eight tiles of 44,245 and the unit's 37,509, taps and fill left out; `vt-share`) | r28, r29 |
+| tile cells | at most 52,000 (estimate 26,000) | 42,407 synthesized, 44,245 routed (taps and fill left out) | r28, r30 |
+| unit's own cells | at most 32,000 (estimate 16,000) | 30,392 synthesized, 36,868 placed (`vt-share`, taps and fill left out) | r30 |
+| all levels | about 224,000 placed cells (estimate) | 390,828 placed (eight tiles of 44,245 and the unit's 36,868, taps and fill left out; `vt-share`) | r30 |
 | tile utilization | 58% at the start | 57.5% (97.2 um square), 62.8% routed | r02, r12 |
 | channels | at most 12 um | 6.48 um | r03 |
-| SLVT share | at most 35% of cells | 0% (LVT only), both final databases | r28, r29 |
-| power | peak-load workload at SS, SRAM at 4 mW | tile 11.50 mW over the key stream; unit 113.8 mW with its eight tiles | r28, r29 |
-| IR drop, tile | 1.0% tile share | worst rail 0.598% (3.76 mV) over the key stream (`ir-sum`) | r28 |
-| IR drop, unit and sum | 1.4% unit, 2.4% in sum at peak load (3.0% at 1.25 times) | unit 0.891% (`ir-sum`); sum 1.387% at peak load and 1.734% at 1.25 times on VDD, 1.179% and 1.473% on VSS (`ir-sum`) | r29 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs checks pass at both levels | r28, r29 |
-| die area | tile at most 9,450 um2, unit at most 99,650 um2 | 9,447.8 and 99,643 um2 | r28, r29 |
+| SLVT share | at most 35% of cells | 0% (LVT only), both final databases | r30 |
+| power | peak-load workload at SS, SRAM at 4 mW | tile 11.50 mW over the key stream; unit 113.65 mW with its eight tiles | r30 |
+| IR drop, tile | 1.0% tile share | worst rail 0.598% (3.76 mV) over the key stream (`ir-sum`) | r28, r30 |
+| IR drop, unit and sum | 1.4% unit, 2.4% in sum at peak load (3.0% at 1.25 times) | unit 0.867% (`ir-sum`); sum 1.387% at peak load and 1.734% at 1.25 times on VDD, 1.179% and 1.473% on VSS (`ir-sum`) | r30 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs checks pass at both levels | r30 |
+| die area | tile at most 9,450 um2, unit at most 99,650 um2 | 9,447.8 and 99,643 um2 | r30 |
 
 Closed:
 
 - The tile: routed with no DRC violation, GDS, views, SIGNOFF PASS in its
-  whole sign-off runs at peak load (r12, r26, r27, r28) and in its release
+  whole sign-off runs at peak load (r12, r26, r27, r28, r30) and in its release
   runs (r15, r18, r19, r22), with 40 fF on its result and chain outputs and
   20 fF on its broadcast inputs, gate-level simulation of the bench
-  included. r28 repeated r27's tile cell for cell.
-- The unit on the current RTL: SIGNOFF PASS in r29's sign-off run: setup,
+  included. r28 repeated r27's tile cell for cell, and r30 r28's byte for
+  byte.
+- The unit on the current RTL: SIGNOFF PASS in r30's sign-off run: setup,
   hold, slews and loads at SS, TT and FF in both modes, clock-pin slew and
   port skew, placement, grid, macros, routing, DRC, LVS, power, IR,
   parasitics, SDC, constraints, exceptions, crossings, structure, size,
@@ -90,51 +92,56 @@ Closed:
   simulation of the bench on both netlists (the register-reset case of run
   `test=bist` included), mutants, levels and goals.
 - Flat timing of the unit with both levels' final netlists and sign-off
-  SPEFs (`flat-timing`, func and shift at SS and FF): setup +8.6 ps at SS,
-  hold +8.4 ps at FF (r29). The unit's stages count the port budgets from
+  SPEFs (`flat-timing`, func and shift at SS and FF): setup +35.2 ps at SS,
+  hold +6.3 ps at FF (r30; r29: +8.6 and +8.4 ps). The unit's stages count the port budgets from
   the extraction's reference register, and the route and change stages
   repair with the core inputs' max budgets at flat timing's reference
   (`flow/unit/budgets.tcl`; `doc/design_review.rst`, row 31).
+- `make signoff` from a clean clone (r30): both levels SIGNOFF PASS and
+  every project script but `clock-report` passes, with no manual step.
 - The bench's twelve runs pass on the RTL at both levels, and cover 99.8% of
   the RTL's lines and 99.4% of its branches. Coverage and mutants run in CI.
 - Mutants pass at both levels: 29 of 30 and 19 of 20 at the tile (r12), all
-  30 and 19 of 20 at the unit on the RTL of commit 252101f (r28), against
+  30 and 19 of 20 at the unit on the RTL of commit 252101f (r28, r29, r30), against
   bars of 26 of 30 and 14 of 20.
 - The scan flush shifts a pattern through all 44 chains of the routed tile
-  and unit (r28's tile and r29's unit final databases).
+  and unit (r30's final databases).
 - Both fixed latencies, measured at every tile's ports in `latency-test`,
   are 11 and 14 cycles.
-- The floorplan checks pass on the final databases of both levels (r28
-  tile, r29 unit), and the SLVT share is 0% on both.
+- The floorplan checks pass on the final databases of both levels (r30),
+  and the SLVT share is 0% on both.
 - The sum of the tile's and the unit's drop (`ir-sum`) is within 2.4% at peak
-  load and 3.0% at 1.25 times on both rails (r29).
+  load and 3.0% at 1.25 times on both rails (r30).
 - The early sign-off run passes on the placed tile and on the unit.
 - The reference model's own check, the memory BIST against four planted SRAM
   faults, and the four-state reset check in Icarus pass. The memory BIST's
-  six runs also pass on the unit's final netlist of r29, with the tiles in
+  six runs also pass on the unit's final netlist of r30, with the tiles in
   RTL (`make bist-fault-gate`).
 
 Open:
 
 - Launch and capture clocks within 25 ps on every register path at SS after
-  routing: not met. On r29's final database (`clock-report`, sign-off
-  extraction), 1,030 of 16,259 paths are over, worst 40.6 ps (r28: 912,
-  worst 39.9 ps; r26: 792, worst 44.4 ps; r21: 1,592, worst 50.7 ps),
+  routing: not met. On r30's final database (`clock-report`, sign-off
+  extraction), 1,090 of 16,259 paths are over, worst 38.3 ps (r29: 1,030,
+  worst 40.6 ps; r28: 912, worst 39.9 ps; r21: 1,592, worst 50.7 ps),
   mostly data paths between free and gated registers. Three trees were
   built to it (r11's trial per clock gate, r14, r20) and the chains were
   stitched along the tree (r27); what limits it is the spread within the
   gated groups and the estimate of the changed clock nets.
-- Hold buffers: 4,807 on r29's final database (`clock-report`): 3,427 on
-  tile inputs, 327 on scan inputs, 1,053 on data inputs (r26: 8,332, 2,295
+- Hold buffers: 4,201 on r30's final database (`clock-report`): 2,855 on
+  tile inputs, 320 on scan inputs, 1,026 on data inputs (r26: 8,332, 2,295
   on tile inputs). The change stage repairs the tiles' inputs with their
   check arcs derated by 1.15, which r28's flat hold needed; the tile
   inputs' share comes from the tiles' registers being clocked later than
   the spine's (`doc/design_review.rst`, row 28).
-- Margins are thin: the unit's setup is +8.6 ps and hold +9.1 ps, flat
-  hold +8.4 ps (r29). The route stage's second route took 26 ps off the
-  setup that its repair reached, and the change stage's route 34 ps (r29).
-- `make signoff` has not run end to end at one commit since r26, and it
-  would end with an error in `signoff-scripts` while `clock-report` fails.
+- Thin margins: the unit's hold is +9.6 ps and flat hold +6.3 ps on a tile
+  input (r30), and the worst clock pin's slew at TT is 59.4 ps against
+  sign-off's 60 ps, on the SRAM's leaf (r30; 56.6 ps in r29). The route
+  stage's setup repair works on a tenth of the endpoints under its margin
+  (`-repair_tns 10`) and left +1.1 ps at flat timing's reference in r30;
+  the change stage repairs every endpoint.
+- `make signoff` ends with an error in `signoff-scripts` while
+  `clock-report` fails.
 - The unit's placement does not repeat bit for bit at 8 threads
   (`optimize_mirroring` mirrored 11,810 cells in r26 and 11,808 in r23), so
   each run of the unit's flow gives near, not equal, figures.
@@ -143,8 +150,8 @@ Open:
   align-gate enable (it reloads a value that is already held); at the unit,
   the tile sum's slot compare stuck at 1, which is always true at
   ROWS_PER_TILE = 1, so no test can catch it.
-- The unit's first detailed route took 4,921 s in r28, and the route stage
-  784 s in r29 (r26: 6,512 s and 4,781 s). Half of the markers after the first
+- The unit's first detailed route took 4,488 s in r30, and the route stage
+  818 s (r26: 6,512 s and 4,781 s). Half of the markers after the first
   route's second iteration lay west of the SRAM, in the register file, in
   r27 and r28; the last two in r28 were one gated clock net's own spacing.
 - Stuck-at fault coverage is not measured: fault-dft's ATPG did not finish
