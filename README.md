@@ -178,9 +178,9 @@ make ci
 This runs both levels' function checks with mutants, the model check and the
 project's own checks, the tile's flow through placement with its floorplan
 check and scan flush, and the early sign-off run of both levels. `.ci/run`
-calls it with 4 make jobs on 12 cores or more (2 below), and took about
-655 s on a clean clone with an empty HOME at commit 797ede0 on 15 cores,
-beside the unit's release run and its power runs. It ends by naming each failed recipe.
+calls it with 4 make jobs on 12 cores or more (2 below), and took 567 s on
+a clean clone with an empty HOME at commit 4ef2acb on 15 cores. It ends by
+naming each failed recipe.
 
 ## Make targets
 
