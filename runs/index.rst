@@ -292,3 +292,12 @@ and what followed. A dash means that the stage was not reached.
      - 0 (unit global route)
      - 0
      - 5,772.3 tile, 5,675.6 unit (cell area)
+   * - r31
+     - both
+     - release runs (signoff run --release) on r30's outputs at e3e26f9: tile and unit SIGNOFF PASS, figures equal to r30's
+     - tile +114.2; unit +50.4
+     - 0
+     - tile +14.3; unit +9.6
+     - -
+     - 0
+     - 5,772.3 tile, 5,675.6 unit (cell area)

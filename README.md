@@ -37,9 +37,10 @@ those stages' inputs unchanged at d48bdbc.
 - The two make calls took 8,420 s and 3,064 s on 15 cores.
 
 So both levels pass the command's sign-off and the project's flat timing in
-one `make signoff`; the clock target stays open. The release runs
-(`signoff run --release`, r22) of release 1.0 predate the register bridge
-change.
+one `make signoff`; the clock target stays open. The release bars
+(`signoff run --release`) pass at both levels on r30's outputs (run r31,
+`runs/r31_release.rst`, commit e3e26f9); no release is tagged from them.
+Release 1.0 (r22) predates the register bridge change.
 
 Where the figures come from:
 
