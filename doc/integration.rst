@@ -13,8 +13,8 @@ Nettle-ATN plan.
 
 Both levels pass their whole sign-off runs on the current RTL in run r30,
 ``make signoff`` from a clean clone, where flat timing of both levels
-together passes too. Release 1.0 (runs r21 and r22) predates the current
-RTL. Sections below that give an earlier run's figures say so; the figures
+together passes too, and both pass the release bars on those outputs
+(r31). Release 1.0 (runs r21 and r22) predates the current RTL. Sections below that give an earlier run's figures say so; the figures
 of r30 are in `Figures`_, and what stays open is under
 `Open items and limits`_.
 
