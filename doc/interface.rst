@@ -289,11 +289,11 @@ acknowledged, as long as the register domain sees the core out of reset
 assertion until the release has passed the synchronizer. The core then
 completes the access, for example a POS_HI write or POS_READ read that waits
 for the memory BIST, or a working register write held for a block's copy.
-``reg_ack`` stays low for it and its read data are not returned. If the
-register domain sees the core in reset at any of those edges, the waiting
-access is dropped. After the release, accesses answered in the register domain
-are served at once, and an access to the core starts only once the kept request
-has completed and the core's acknowledge is low again.
+``reg_ack`` stays low for it and its read data are not returned. If a core
+reset falls within those edges, the waiting access may be dropped or may
+complete after the core's release. After the release, accesses answered in the
+register domain are served at once, and an access to the core starts only once
+the kept request has completed and the core's acknowledge is low again.
 
 Where requests meet
 -------------------
@@ -316,8 +316,8 @@ core reset and key or probability beat     no beat is taken or offered from the 
 core reset and register handshake          an access that goes to the core waits for the release and completes then; every
                                            other access does not wait (see Resets)
 register reset and register handshake      reg_ack falls at the next clk_reg edge and stays low; the core completes an access
-                                           already sent to it, with no reg_ack and no read data, unless the register domain
-                                           sees the core in reset during the register reset (see Resets)
+                                           already sent to it, with no reg_ack and no read data, unless a core reset meets
+                                           the register reset, when the access may be dropped (see Resets)
 two STATUS events on one bit               the bit is sticky; a W1C write and a new event in one cycle leave it set
 CONTROL write and test_bist_start          either requests the BIST; a request while one waits or runs has no effect
 =========================================  =====================================================================================
